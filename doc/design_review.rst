@@ -1,0 +1,144 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below is a failing case worked through
+the plan, its severity, the fix that the plan took, and the bench run or flow
+run that covers it. Bench runs are named by their plusargs in design.json.
+A second reading of the plan added the cases S1 to S5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 9 25 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The scheduler picks one burst ahead but counted the burst in progress.
+       A client with 12 queued words granted all 12 still showed them at the
+       next pick, so the next burst read 12 entries past the write position.
+     - high
+     - Eligibility and burst length count only unclaimed words.
+     - Bench runs ``test=linerate`` (ten OTU2 clients at line rate, mostly
+       short bursts) and ``test=workload``, with the queue assertion that no
+       read passes its region's write position.
+   * - R2
+     - The context store, counter and TTI memories were read before anything
+       wrote them, after power-up, after a core reset alone and after an
+       enable, so a four-state run showed an unknown evt_valid and false
+       records.
+     - high
+     - Per-client context-valid flags select the reset context. A 256-cycle
+       sweep clears the counter and TTI memories after a core reset, and the
+       core-side ports keep their in-reset behaviour until it ends.
+     - Bench runs ``test=firstburst`` (first burst of every client after
+       power-up, after a core reset in traffic, after an enable in traffic and
+       after an OTU2 to OTU4 change, and an AHB read in the first cycle after
+       READY), and the four-state Icarus run after reset.
+   * - R3
+     - A middle third of a 210 um core held about 5,600 um2 of working sets,
+       context ports and syndrome logic in 6,700 um2, near 84%, while the
+       outer thirds were near 12%.
+     - high
+     - Columns of about 50, 100 and 50 um.
+     - Placement run record in runs/, with the density of each column.
+   * - R4
+     - With one working set and registered store ends a swap idled 12 or 13
+       cycles, 73.1 Gb/s, six OTU2 clients instead of seven.
+     - medium
+     - Store write data from the set's next state and set loads straight from
+       the read data, ten idle cycles, 78.8 Gb/s.
+     - The derivation in the specification (context swap).
+   * - R5
+     - Edge detectors reset to a constant saw a false edge at release, so a
+       core reset with pm_tick high started a snapshot and a pair offered with
+       the demapper toggle at 1 was queued.
+     - medium
+     - Last-value flops load the synchronizer output during reset. Those
+       synchronizers have no reset.
+     - Bench run ``test=resets``.
+   * - R6
+     - The AHB answer did not match the outcome when one side alone was reset:
+       a write raised before a core reset was reported ERROR but applied after
+       release.
+     - medium
+     - The core side decides every response and refuses requests raised
+       across its reset. The fabric side never drops a raised request.
+     - Bench run ``test=resets`` (AHB write across a core reset at several
+       phases, fabric reset inside a transfer, an access in the first cycle
+       after each reset).
+   * - R7
+     - A software read of a client's snapshot straddling the pm_tick copy mixed
+       two seconds, and a TTI read straddling acceptance mixed two traces.
+     - medium
+     - Generation counts for the snapshot and for each client's accepted TTI.
+     - Bench run ``test=generations``.
+   * - R8
+     - In shift, scan_clk reached four trees of 100 to 330 ps, about 160 ps of
+       skew in one domain, and a fabric-to-core chain link needed 90 ps of hold
+       fix at FF.
+     - medium
+     - The scan_clk feed to each smaller root is delayed ahead of its mux, and
+       every change of root in a chain passes a lockup latch.
+     - Clock tree run with the shift skew across roots, shift hold at FF, and
+       the scan shift simulation through every chain (not run yet).
+   * - R9
+     - The core was sized at 52% of the final cell area, so the starting
+       utilization was only 46 to 50%.
+     - medium
+     - The core is sized from the scan netlist at 52%, derived again after the
+       first synthesis.
+     - The floorplan check in CI, which holds the floorplan utilization to 52%.
+   * - S1
+     - Re-enabling a client whose context sits in a working set ran the new
+       signal with the old frame position, syndromes and armed checks, since
+       the context-valid flag was consulted only on a load and the same client
+       continued without one.
+     - high
+     - A restart invalidates any set holding the client without saving it,
+       removes its words from the queue and the drain pipeline, and forces a
+       load of the reset context before its next word.
+     - Bench run ``test=swaps`` (enable with a new signal while the client's
+       context is in a set, and an OTU2 to OTU4 change).
+   * - S2
+     - AHB writes during and just after a fabric reset were dropped with an
+       OKAY response, since the bridge held ahb_hreadyout high while its
+       release was still being synchronized.
+     - medium
+     - A response stage that settles from its inputs answers every transfer
+       with the two-cycle ERROR while the fabric domain is in reset. A write
+       that was already passed to the core when the fabric reset began may
+       have been applied, and the interface states it.
+     - Bench run ``test=resets``.
+   * - S3
+     - With core_rst_n held low, an AHB access waited for the acknowledge for
+       as long as the reset lasted, and could deadlock a system whose release
+       depends on the same bus.
+     - medium
+     - The core-side request synchronizer and acknowledge logic keep running in
+       reset and answer every request with ERROR until the memory sweep ends.
+     - Bench run ``test=resets`` (access during a long core reset).
+   * - S4
+     - The snapshot generation count stepped only at the end of a copy, so a
+       read that overlapped the 160-cycle copy saw an unchanged count.
+     - medium
+     - The snapshot and TTI generation counts step at the start and the end of
+       each copy, so an odd value means a copy is running.
+     - Bench run ``test=generations``.
+   * - S5
+     - Asynchronously asserted resets drove the synchronous reset logic with an
+       untimed assertion, so xc_out could show a mixed word in the cycle the
+       reset arrived.
+     - medium
+     - Two plain flops follow each reset synchronizer, and every synchronous
+       reset is taken from them, so assertion is timed too.
+     - Bench run ``test=resets`` (xc_out is either xc_in two cycles late or
+       zero) and the timed reset paths in sign-off timing.
+
+Points checked and found to hold: the two-set swap fits a 16-cycle burst,
+including a next client that a set still holds or that was saved a burst
+earlier; the 22-cycle event bound; the 48-word regions for ten OTU2 clients;
+the OTU4 case; the ingress crossing; the pass-through.

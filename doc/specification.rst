@@ -1,0 +1,226 @@
+Specification
+=============
+
+Pitangor-OCM monitors up to ten OTU2 clients or one OTU4 client of the OTN
+switch chip. It frames each client, descrambles it, computes the RS(255,239)
+syndromes of every codeword, checks the section monitoring overhead, counts
+errors per client and sends one event record per client frame to the alarm
+block. It also carries the 528-bit cross-connect bus through the die in exactly
+two xc_clk cycles. Nothing is corrected. The block is built in ASAP7 at
+1.0 GHz (SS, 0.63 V, 100 C) as one flat level with 14 SRAM macros.
+
+The ports, registers, event record, counters and reset behaviour are specified
+in the interface document. This document gives the structure behind them, the
+clocking, the floorplan and the sizes and margins that follow from them.
+
+Clocks and modes
+----------------
+
+=========  ==========  ================  =====================================================
+Clock      Period      Setup uncertainty  Source and relation
+=========  ==========  ================  =====================================================
+core_clk   1.000 ns    30 ps             chip PLL, main clock
+dmx_clk    2.000 ns    60 ps             same PLL divided by 2, rising edges aligned with core_clk
+xc_clk     0.90909 ns  27.3 ps           cross-connect PLL, asynchronous, pass-through only
+fab_clk    4.000 ns    120 ps            chip fabric, asynchronous, AHB-Lite
+scan_clk   10.000 ns   300 ps            test port, shift mode only
+=========  ==========  ================  =====================================================
+
+Hold uncertainty is 8 ps on every clock. On-chip variation is taken as 5% early
+and late on cells and nets, and 10% on the SRAMs, whose timing views are
+typical only. core_clk and dmx_clk are timed together as one synchronous pair.
+xc_clk and fab_clk are unrelated to every other clock, and every path between
+them and the core is a synchronizer or a qualified handshake with a bounded
+delay of 1.0 ns.
+
+Each of the four functional clocks enters through a static test mux at its
+root. scan_mode selects scan_clk on all four. It changes only while every
+clock is stopped, so the two clocks of a root are never live together and an
+ordinary mux built from kit cells is correct there. In the func mode the
+constraints hold scan_mode and scan_en at 0 and define the four functional
+clocks. In the shift mode they hold both at 1 and define scan_clk alone, which
+then reaches all four trees. No generated clock is created.
+
+In shift the four trees form one scan_clk domain, so the 80 ps skew limit holds
+across all of them. The core tree is the deepest. The scan_clk feed to each
+of the other three muxes is delayed by the difference ahead of the mux, so that
+functional insertion delay is unchanged. A scan chain that changes root passes
+a lockup latch.
+
+Resets
+------
+
+Each functional domain has its own asynchronous active-low reset port and its
+own synchronizer. The port clears a two-flop synchronizer asynchronously, and
+two plain flops follow it, so that the reset reaches the domain's logic timed
+to the clock in both directions. The logic therefore enters reset on the third
+clock edge after the port falls and runs again from the fifth edge after it
+rises. Only the synchronizer flops have an asynchronous clear, because ASAP7
+scan flops have none. Every other flop takes its domain's reset synchronously
+or has no reset.
+
+An edge or toggle detector whose input crosses into a domain (pm_tick, the
+demapper pair toggle, the AHB request) loads its last-value flop from the
+synchronizer output while its domain is in reset, so that no edge is seen at
+release. The synchronizer flops of such inputs have no reset.
+
+Data flow
+---------
+
+Words enter on dmx_clk at the west edge, are registered there, and are captured
+on core_clk flop to flop with no logic between, 266 bits in all. A toggle in the
+demapper domain marks each new pair, and the core side writes the two words
+into the client's queue region on two core cycles. The queues are four banks of
+two 128x64 two-port SRAMs, 512 words of 128 bits, with one write and one read
+per cycle.
+
+The scheduler drains one client per burst of up to 16 words, one word per core
+cycle, into the drain pipeline. Two working register sets hold the context of
+the client being drained (syndromes, aligner residue and state, descrambler
+state, BIP). While one set runs the current burst, the other saves its old
+client to the context store and loads the next one. The aligner finds the FAS
+and rotates the bytes so that byte i of each word is codeword i of the row. The
+descrambler removes the frame-synchronous scrambling. The syndrome unit
+updates all 256 syndromes of the word's set every cycle and flags the errored
+lanes at each row end. The overhead unit accumulates the BIP-8, captures the SM
+bytes, and passes the TTI byte to the TTI unit. The event unit gathers the
+results of each frame per client and sends the record.
+
+Drain pipeline
+~~~~~~~~~~~~~~
+
+A word issued by the scheduler in cycle t is held by register Sn in cycle t+n.
+
+========  ===================================================  ==========================
+Register  Content                                              Context used by the logic after it
+========  ===================================================  ==========================
+S0        issue (client, set)                                  .
+S1        queue read address, straight into the SRAMs          .
+S2        queue read data, straight from the SRAMs             .
+S3        word after the bank select                           aligner fields
+S4        31-byte window, rotate amount, frame position        .
+S5        aligned word                                         descrambler state
+S6        descrambled word                                     syndromes, BIP
+S7        lane flags, BIP result, SM bytes                     .
+S8        frame record assembly                                .
+S9        evt_valid and evt_record at the port                 .
+========  ===================================================  ==========================
+
+The record of a frame therefore leaves nine cycles after the issue of the word
+that holds the frame's last byte, well inside the 22 cycles allowed. The record
+path has no arbitration, so this latency holds under any traffic, and an
+assertion in the drain checks it.
+
+Context swap
+~~~~~~~~~~~~
+
+The context of one client is 2,252 bits (control fields of 204 bits, and
+2,048 syndrome bits). The store is two 64x256 single-port SRAMs side by side,
+64 rows of 512 bits, with five rows per client. Row 0 of a client holds the
+control fields, and rows 1 to 4 hold four lanes of syndromes each.
+
+Let E be the cycle in which the last word of a set's old burst is issued. The
+control fields are final once that word has passed stage 6, and the syndromes
+too. The store is written and then read in ten consecutive cycles.
+
+=========  ==========================================================
+Cycle      Store access
+=========  ==========================================================
+E+6        write row 0, taken from the set's next state
+E+7..E+10  write rows 1 to 4 from the set
+E+11       read row 0 of the next client
+E+12..E+15 read rows 1 to 4
+=========  ==========================================================
+
+Each read is loaded into the set straight from the SRAM read data in the next
+cycle. The next client's first word may be issued at E+11: it reaches the
+aligner at E+14, after row 0 was loaded at the end of E+12, and the syndrome
+unit at E+17, after row 4 was loaded at the end of E+16. With two sets and full
+16-word bursts the other set's burst occupies E+1 to E+16, so the drain never
+idles. A second swap starts at least ten cycles after the previous one.
+
+With one working set every change of client idles the drain from E+1 to E+10,
+ten cycles. A 16-word burst then takes 26 cycles, so one set carries
+16 / 26 x 128 = 78.8 Gb/s, against the 75.0 Gb/s of seven OTU2 clients at
+10.709 Gb/s each. A registered store write and a registered load would add one
+cycle each and give 16 / 28 x 128 = 73.1 Gb/s, six clients only, so the direct
+paths are required.
+
+Each client has a context-valid flag in flops. It is cleared by core reset and
+by a restart of the client (enable, disable or a change between OTU2 and
+OTU4). Loading a client whose flag is clear gives the reset context (hunt,
+syndromes zero, BIP and TTI checks not armed) instead of the store data, and
+the first save sets the flag. A restart also invalidates a working set that
+holds the client, without saving it, and removes the client's words from the
+drain pipeline. A client's live context is therefore held in exactly one place.
+A burst of a client that a set holds runs on that set without a load, and the
+scheduler never loads a client that a set holds.
+
+Scheduler
+~~~~~~~~~
+
+The scheduler picks the next burst one burst ahead, so the swap of the idle set
+can start at once. Eligibility and burst length count only unclaimed words,
+the queued words less those already granted to bursts that have not been
+issued. A client with 16 or more unclaimed words is eligible, and eligible
+clients are served round robin. When none is eligible, the client with the
+most unclaimed words is drained in a shorter burst. A shorter burst stalls the
+next one until its set is ready. The same client continues without a swap.
+
+Queues
+~~~~~~
+
+Each OTU2 client owns a region of 48 words, so ten regions take 480 of the 512
+words. An OTU4 client owns all 512. A region absorbs a client's share of the
+ingress while the scheduler serves the other nine clients: at two words per
+dmx_clk cycle spread over ten clients, a client receives one word every ten
+core cycles, and a round of ten 16-word bursts takes 160 cycles, so a client
+accumulates 16 words per round and never more than 32. The word is readable
+from the cycle after its write, and the scheduler counts only written words.
+
+Trail trace and counters
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The TTI unit keeps, per client, the state of the acceptance rule in flops and
+the bytes in two 256x32 SRAMs (received and accepted), 16 words per client. At
+most one TTI byte per client arrives per 1,020 drained words, so the
+read-compare-write on the received memory, the 16-word copy on acceptance, the
+clearing sweep and AHB reads share the two ports without loss.
+
+The counter unit keeps 16 counters of 32 bits per client in two 256x32 SRAMs,
+live and snapshot. Records reach it through a FIFO, so the event path never
+waits. Ten records at most arrive in any 1,020 cycles, one per client, and each
+needs at most 32 memory cycles, so the FIFO never fills.
+
+AHB bridge
+~~~~~~~~~~
+
+The fabric side captures each transfer and raises a request to the core side
+through a two-flop synchronizer. The core side decides the response, performs
+the access and raises the acknowledge with an error bit and the read data,
+which stay until the request falls. The fabric side then ends the transfer with
+OKAY or with the two-cycle ERROR response, lowers the request, and waits for
+the acknowledge to fall before it accepts the next request. The core side keeps
+answering while its domain is in reset or clearing its memories, with ERROR, so
+that an access never waits for the end of a core reset. A small response stage
+on the fabric side answers every transfer with ERROR while the fabric domain is
+in reset.
+
+Memories
+--------
+
+===========================  ==================  =====  ============  ================
+Use                          Macro               Count  Size (um)     Power (estimate)
+===========================  ==================  =====  ============  ================
+Client queues                fakeregfile_128x64  8      8.36 x 33.60  3 mW each
+Context store                fakeram7_64x256     2      33.25 x 46.80 6 mW each
+TTI, received and accepted   fakeram7_256x32     2      8.36 x 42.00  1 mW each
+Counters, live and snapshot  fakeram7_256x32     2      8.36 x 42.00  1 mW each
+===========================  ==================  =====  ============  ================
+
+Each macro is instantiated through a wrapper and has a simulation model of the
+project's own, with a synchronous read and a write that replaces the word. All
+signal pins are on the west edge on M4. Outputs go straight into flops and
+inputs come straight from flops, except the context store's write data, which
+comes from the working set's next state as described above. Read data takes
+218 ps, or 240 ps with the 10% derate.
