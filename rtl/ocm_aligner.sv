@@ -1,0 +1,267 @@
+module ocm_aligner
+  import ocm_pkg::*;
+(
+  input  logic [127:0] word_data,
+  input  align_ctx_t   ctx,
+  output align_ctx_t   ctx_next,
+  output logic [247:0] window,
+  output logic [3:0]   rotate,
+  output word_info_t   info
+);
+
+  localparam logic [7:0] FAS_A1 = 8'hF6;
+  localparam logic [7:0] FAS_A2 = 8'h28;
+  localparam logic [2:0] LAST_FAS_MISS = 3'd4;
+  localparam logic [2:0] LAST_MFAS_MISS = 3'd4;
+  localparam logic [7:0] LAST_ROW_WORD = 8'(ROW_WORDS - 1);
+  localparam logic [1:0] LAST_ROW = 2'(ROWS - 1);
+
+  // a frame found in hunt whose first aligned word comes with the next word
+  // is marked by this row_word, which a frame position never takes
+  localparam logic [7:0] ROW_WORD_PENDING = 8'hFF;
+
+  function automatic logic [7:0] pick_byte(input logic [247:0] bytes, input logic [4:0] index);
+    return 8'(bytes >> {5'd30 - index, 3'b000});
+  endfunction
+
+  assign window = {ctx.residue, word_data};
+
+  // fas at every window byte
+  logic [30:0] is_a1;
+  logic [30:0] is_a2;
+  logic [25:0] fas_at;
+
+  always_comb begin
+    for (int j = 0; j < 31; j++) begin
+      is_a1[j] = window[247 - 8*j -: 8] == FAS_A1;
+      is_a2[j] = window[247 - 8*j -: 8] == FAS_A2;
+    end
+    for (int j = 0; j < 26; j++) begin
+      fas_at[j] = &{is_a1[j], is_a1[j+1], is_a1[j+2], is_a2[j+3], is_a2[j+4], is_a2[j+5]};
+    end
+  end
+
+  // hunt: fas ending in this word
+  logic [15:0] hunt_hits;
+  logic        hunt_found;
+  logic        hunt_starts_here;
+  logic [3:0]  hunt_offset;
+  logic [7:0]  hunt_mfas;
+
+  // window bytes 10 to 14 are residue, which is not searched before the
+  // client has seen its first word
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      hunt_hits[i] = fas_at[i + 10] & (ctx.residue_valid | (i >= 5));
+    end
+  end
+
+  // first hit only, as a one-hot select
+  logic [15:0] hunt_first;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      hunt_first[i] = hunt_hits[i] && (hunt_hits & ((16'd1 << i) - 16'd1)) == '0;
+    end
+  end
+
+  assign hunt_found = |hunt_hits;
+  assign hunt_starts_here = |hunt_first[5:0];
+
+  always_comb begin
+    hunt_offset = '0;
+    hunt_mfas = '0;
+    for (int i = 0; i < 16; i++) begin
+      if (hunt_first[i]) begin
+        hunt_offset = hunt_offset | 4'(i + 10);
+      end
+    end
+    for (int i = 0; i < 6; i++) begin
+      if (hunt_first[i]) begin
+        hunt_mfas = hunt_mfas | ~window[247 - 8*(i + 16) -: 8];
+      end
+    end
+  end
+
+  // frame position
+  logic       at_pending;
+  logic       at_frame_start;
+  logic       at_frame_end;
+  logic [1:0] step_row;
+  logic [7:0] step_row_word;
+  logic       fas_ok;
+
+  assign at_pending = ctx.row_word == ROW_WORD_PENDING;
+  assign at_frame_start = ctx.row == 2'd0 && ctx.row_word == 8'd0;
+  assign at_frame_end = ctx.row == LAST_ROW && ctx.row_word == LAST_ROW_WORD;
+  // ctx.offset holds the rotate amount of the frame, not its start byte
+  assign fas_ok = fas_at[{1'b0, ctx.offset}];
+
+  always_comb begin
+    if (ctx.row_word == LAST_ROW_WORD) begin
+      step_row = ctx.row + 2'd1;
+      step_row_word = 8'd0;
+    end else begin
+      step_row = ctx.row;
+      step_row_word = ctx.row_word + 8'd1;
+    end
+  end
+
+  // the mfas of a frame found in hunt at window bytes 10 to 15 is taken
+  // from the residue one word later, to keep it off the search path
+  logic       at_late_mfas;
+  logic [7:0] late_mfas;
+
+  assign at_late_mfas = ctx.row == 2'd0 && ctx.row_word == 8'd1 && ctx.offset >= 4'd10;
+  assign late_mfas = ~pick_byte(window, {1'b0, ctx.offset - 4'd10});
+
+  // multiframe check
+  logic [7:0] mfas_received;
+  logic       mfas_match;
+  logic       multiframe_lost;
+  logic [2:0] mfas_misses;
+  logic [7:0] mfas_expected;
+
+  // every candidate mfas is compared and incremented ahead of the offset
+  // select, because this is the longest path of the stage
+  logic [15:0]      candidate_match;
+  logic [15:0][7:0] candidate_mfas;
+  logic [15:0][7:0] candidate_next;
+  logic [7:0]       mfas_received_next;
+
+  always_comb begin
+    for (int p = 0; p < 16; p++) begin
+      candidate_mfas[p] = ~window[247 - 8*(p + 6) -: 8];
+      candidate_next[p] = candidate_mfas[p] + 8'd1;
+      candidate_match[p] = candidate_mfas[p] == ctx.mfas_expected;
+    end
+  end
+
+  assign mfas_received = candidate_mfas[ctx.offset];
+  assign mfas_received_next = candidate_next[ctx.offset];
+  assign mfas_match = candidate_match[ctx.offset];
+
+  always_comb begin
+    multiframe_lost = 1'b0;
+    mfas_misses = 3'd0;
+    if (ctx.multiframe_lost) begin
+      multiframe_lost = !mfas_match;
+    end else if (!mfas_match) begin
+      if (ctx.mfas_misses == LAST_MFAS_MISS) begin
+        multiframe_lost = 1'b1;
+      end else begin
+        mfas_misses = ctx.mfas_misses + 3'd1;
+      end
+    end
+    if (multiframe_lost) begin
+      mfas_expected = mfas_received_next;
+    end else begin
+      mfas_expected = ctx.mfas_expected + 8'd1;
+    end
+  end
+
+  // state machine
+  always_comb begin
+    ctx_next = ctx;
+    ctx_next.residue = word_data[119:0];
+    ctx_next.residue_valid = 1'b1;
+    rotate = ctx.offset;
+    info = '0;
+
+    unique case (ctx.frame_state)
+      FRAME_HUNT: begin
+        rotate = hunt_offset;
+        if (hunt_found) begin
+          ctx_next.frame_state = FRAME_PRESYNC;
+          ctx_next.offset = hunt_offset;
+          ctx_next.fas_misses = 3'd0;
+          ctx_next.row = 2'd0;
+          if (hunt_starts_here) begin
+            ctx_next.row_word = 8'd1;
+            info.tracked = 1'b1;
+            info.frame_start = 1'b1;
+            info.out_of_multiframe = 1'b1;
+            info.mfas = hunt_mfas;
+          end else begin
+            ctx_next.row_word = ROW_WORD_PENDING;
+          end
+        end
+      end
+
+      FRAME_PRESYNC: begin
+        if (at_pending) begin
+          ctx_next.row = 2'd0;
+          ctx_next.row_word = 8'd1;
+          ctx_next.multiframe_lost = 1'b1;
+          ctx_next.mfas_misses = 3'd0;
+          ctx_next.mfas_expected = mfas_received_next;
+          info.tracked = 1'b1;
+          info.frame_start = 1'b1;
+          info.out_of_multiframe = 1'b1;
+          info.mfas = mfas_received;
+        end else if (at_frame_start && !fas_ok) begin
+          ctx_next.frame_state = FRAME_HUNT;
+        end else begin
+          if (at_late_mfas) begin
+            ctx_next.multiframe_lost = 1'b1;
+            ctx_next.mfas_misses = 3'd0;
+            ctx_next.mfas_expected = late_mfas + 8'd1;
+          end
+          ctx_next.row = step_row;
+          ctx_next.row_word = step_row_word;
+          info.tracked = 1'b1;
+          info.row = ctx.row;
+          info.row_word = ctx.row_word;
+          info.frame_end = at_frame_end;
+          if (at_frame_start) begin
+            ctx_next.frame_state = FRAME_SYNC;
+            ctx_next.multiframe_lost = multiframe_lost;
+            ctx_next.mfas_misses = mfas_misses;
+            ctx_next.mfas_expected = mfas_expected;
+            info.in_sync = 1'b1;
+            info.frame_start = 1'b1;
+            info.out_of_multiframe = multiframe_lost;
+            info.multiframe_start_ok = !multiframe_lost;
+            info.mfas = mfas_received;
+          end
+        end
+      end
+
+      FRAME_SYNC: begin
+        if (at_frame_start && !fas_ok && ctx.fas_misses == LAST_FAS_MISS) begin
+          ctx_next.frame_state = FRAME_HUNT;
+          ctx_next.multiframe_lost = 1'b1;
+          ctx_next.mfas_misses = 3'd0;
+          info.fas_error = 1'b1;
+          info.oof_declared = 1'b1;
+          info.out_of_multiframe = 1'b1;
+          info.mfas = ctx.mfas_expected;
+        end else begin
+          ctx_next.row = step_row;
+          ctx_next.row_word = step_row_word;
+          info.tracked = 1'b1;
+          info.in_sync = 1'b1;
+          info.row = ctx.row;
+          info.row_word = ctx.row_word;
+          info.frame_end = at_frame_end;
+          if (at_frame_start) begin
+            ctx_next.fas_misses = fas_ok ? 3'd0 : ctx.fas_misses + 3'd1;
+            ctx_next.multiframe_lost = multiframe_lost;
+            ctx_next.mfas_misses = mfas_misses;
+            ctx_next.mfas_expected = mfas_expected;
+            info.frame_start = 1'b1;
+            info.fas_error = !fas_ok;
+            info.out_of_multiframe = multiframe_lost;
+            info.multiframe_start_ok = !multiframe_lost;
+            info.mfas = mfas_received;
+          end
+        end
+      end
+
+      default: begin
+        ctx_next.frame_state = FRAME_HUNT;
+      end
+    endcase
+  end
+
+endmodule
