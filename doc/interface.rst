@@ -164,9 +164,10 @@ since the client last entered presync. The check counts the differing bits
 Trail trace
 ~~~~~~~~~~~
 
-The TTI is checked only while the client is in sync and in multiframe. A
-multiframe is the 64 frames with MFAS mod 64 running from 0 to 63, and it is
-complete when all 64 were received in sync and in multiframe. Each TTI byte
+The TTI is checked only while the client is in sync and in multiframe. The
+byte of a frame is byte (received MFAS mod 64) of the trace. A multiframe is
+complete when the indices 0 to 63 arrive in order, each in a frame received in
+sync and in multiframe. Each TTI byte
 is stored in the received TTI memory of the client and compared with the byte
 stored there one multiframe earlier. A complete multiframe that equals the one
 before it raises the match count by one, and any other complete multiframe

@@ -51,15 +51,6 @@ module ocm_tti
 
   assign restart_wide = 16'(client_restart);
 
-  // a byte taken before a restart of its client is still stored, but no
-  // longer counts toward the check
-  function automatic read_tag_t survive(input read_tag_t tag, input logic [15:0] restart);
-    survive = tag;
-    if (restart[tag.client]) begin
-      survive.check = 1'b0;
-    end
-  endfunction
-
   // sweep after reset
   logic       sweeping;
   logic [7:0] sweep_address;
@@ -156,9 +147,27 @@ module ocm_tti
   assign write_back = tag_data.op == OP_BYTE;
 
   always_comb begin
-    stored_byte = received_rdata_q[31 - 8*tag_data.index[1:0] -: 8];
+    // byte lanes by case, because a part-select with a run-time base on the left
+    // was read by Yosys as a write of zero
     merged_word = received_rdata_q;
-    merged_word[31 - 8*tag_data.index[1:0] -: 8] = tag_data.data;
+    case (tag_data.index[1:0])
+      2'd0: begin
+        stored_byte = received_rdata_q[31:24];
+        merged_word[31:24] = tag_data.data;
+      end
+      2'd1: begin
+        stored_byte = received_rdata_q[23:16];
+        merged_word[23:16] = tag_data.data;
+      end
+      2'd2: begin
+        stored_byte = received_rdata_q[15:8];
+        merged_word[15:8] = tag_data.data;
+      end
+      default: begin
+        stored_byte = received_rdata_q[7:0];
+        merged_word[7:0] = tag_data.data;
+      end
+    endcase
     wb_armed = 1'b0;
     wb_differs = 1'b0;
     wb_match_count = '0;
@@ -261,15 +270,36 @@ module ocm_tti
     end
   end
 
+  // a byte taken before a restart of its client is still stored, but no
+  // longer counts toward the check
+  read_tag_t tag_issue_next;
+  read_tag_t tag_read_next;
+  read_tag_t tag_data_next;
+
+  always_comb begin
+    tag_issue_next = tag_next;
+    tag_read_next = tag_issue;
+    tag_data_next = tag_read;
+    if (restart_wide[tag_next.client]) begin
+      tag_issue_next.check = 1'b0;
+    end
+    if (restart_wide[tag_issue.client]) begin
+      tag_read_next.check = 1'b0;
+    end
+    if (restart_wide[tag_read.client]) begin
+      tag_data_next.check = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       tag_issue <= '0;
       tag_read <= '0;
       tag_data <= '0;
     end else begin
-      tag_issue <= survive(tag_next, restart_wide);
-      tag_read <= survive(tag_issue, restart_wide);
-      tag_data <= survive(tag_read, restart_wide);
+      tag_issue <= tag_issue_next;
+      tag_read <= tag_read_next;
+      tag_data <= tag_data_next;
     end
   end
 

@@ -1,0 +1,768 @@
+  localparam logic [CLIENTS-1:0] ALL_CLIENTS = '1;
+  localparam int CNT_TTI_UNSTABLE = 14;
+
+  int pm_tick_level;
+
+  task automatic wait_in_frame(logic [CLIENTS-1:0] clients, int limit);
+    int waited;
+    waited = 0;
+    while ((in_frame_seen & clients) != clients && waited < limit) begin
+      wait_core(64);
+      waited += 64;
+    end
+    if ((in_frame_seen & clients) != clients)
+      fail($sformatf("clients %b never came into frame", clients & ~in_frame_seen));
+  endtask
+
+  task automatic all_clients(output int clients[$]);
+    clients.delete();
+    for (int c = 0; c < CLIENTS; c++)
+      clients.push_back(c);
+  endtask
+
+  task automatic start_all(int lead_step);
+    for (int c = 0; c < CLIENTS; c++)
+      start_stream(c, 5 + c * lead_step, 17 * c);
+  endtask
+
+  // ten OTU2 clients, two words on every dmx edge
+  task automatic test_workload();
+    int clients[$];
+    longint window_start;
+    longint window_words;
+    longint window_records;
+    real throughput;
+    real drained;
+    int latency;
+
+    // frame ends of the ten clients are spread over the frame time
+    start_all(1632);
+    write_enable(ALL_CLIENTS);
+    all_clients(clients);
+    set_traffic(clients, 1, 1);
+    wait_in_frame(ALL_CLIENTS, 60000);
+
+    // Throughput is the rate of words accepted with no drop over a steady window. Every word is drained, since the
+    // run ends with no overflow drop and with every frame's record inside the lag limit, so the drain keeps this rate.
+    window_start = core_cycle;
+    window_words = words_queued;
+    window_records = records_seen;
+    wait_core(40000);
+    throughput = 128.0 * real'(words_queued - window_words) / real'(core_cycle - window_start);
+    drained = real'(records_seen - window_records) * FRAME_WORDS / real'(core_cycle - window_start);
+    if (words_offered != words_queued + invalid_expected)
+      fail("a word was not queued");
+    stop_traffic();
+    $display("workload: %0d words in %0d cycles, %0d frames completed (%.3f words per cycle)", words_queued - window_words,
+             core_cycle - window_start, records_seen - window_records, drained);
+    if (drained < 0.95)
+      fail($sformatf("frames completed at %.3f words per cycle", drained));
+
+    // latency probes on frames whose last word meets empty queues
+    for (int c = 0; c < CLIENTS; c++)
+      latency_probe(c);
+    drain();
+    check_status();
+    check_counters(ALL_CLIENTS);
+    snapshot_and_check(10'b1000000001);
+
+    // the probes must agree, which shows that the delay from the sampling edge to the read is the fixed one
+    if (latency_samples.size() != CLIENTS)
+      fail($sformatf("%0d latency probes seen, expected %0d", latency_samples.size(), CLIENTS));
+    latency = 0;
+    foreach (latency_samples[i]) begin
+      if (latency_samples[i] != latency_samples[0])
+        fail($sformatf("probe delays differ: %0d and %0d", latency_samples[0], latency_samples[i]));
+      if (latency_samples[i] - INGRESS_TO_READ > latency)
+        latency = latency_samples[i] - INGRESS_TO_READ;
+    end
+    $display("FIGURE throughput_gbps %.2f", throughput);
+    $display("FIGURE event_latency_cycles %0d", latency);
+  endtask
+
+  // accepted TTI read with its generation count on both sides
+  task automatic read_accepted_tti(int client, output bit stable, output int generation);
+    logic [31:0] first;
+    logic [31:0] last;
+    logic [31:0] words[16];
+    trace_t trace;
+    int version;
+    bit known;
+    bit current;
+
+    reg_read(ADDR_TTI_GENERATION + 13'(4 * client), first);
+    for (int w = 0; w < 16; w++)
+      reg_read(ADDR_ACCEPTED_TTI + 13'(64 * client + 4 * w), words[w]);
+    reg_read(ADDR_TTI_GENERATION + 13'(4 * client), last);
+    stable = (first == last && first[0] == 0);
+    generation = int'(first);
+
+    // every word is one of the traces accepted so far, and the trace of its generation when the read was stable
+    for (int w = 0; w < 16; w++) begin
+      known = 0;
+      current = 0;
+      for (version = 0; version <= monitors[client].accepted_history.size(); version++) begin
+        if (version == 0)
+          foreach (trace[i])
+            trace[i] = 0;
+        else
+          trace = monitors[client].accepted_history[version - 1];
+        if (words[w] == {trace[4 * w], trace[4 * w + 1], trace[4 * w + 2], trace[4 * w + 3]}) begin
+          known = 1;
+          if (version == int'(first) / 2)
+            current = 1;
+        end
+      end
+      if (!known)
+        fail($sformatf("accepted TTI word %0d of client %0d is %h, no accepted trace", w, client, words[w]));
+      else if (stable && !current)
+        fail($sformatf("accepted TTI word %0d of generation %0d is %h, from another trace", w, first, words[w]));
+    end
+  endtask
+
+  // one OTU4 client at full rate through three multiframes
+  task automatic test_otu4();
+    int clients[$];
+    bit stable;
+    int generation;
+    int straddled;
+    int passes;
+
+    write_mode(1);
+    start_stream(0, 333, 255);
+    write_enable(10'b1);
+    clients.push_back(0);
+    set_traffic(clients, 1, 1);
+    while (sources[0].frame_number < 190)
+      wait_core(100);
+
+    // reads around the acceptance at the end of frame 192
+    straddled = 0;
+    passes = 0;
+    do begin
+      read_accepted_tti(0, stable, generation);
+      passes++;
+      if (!stable)
+        straddled++;
+    end while (!(stable && generation == 2) && passes < 400);
+    if (!(stable && generation == 2))
+      fail("TTI of client 0 never accepted");
+    $display("otu4: %0d reads of the accepted TTI, %0d straddled its copy", passes, straddled);
+    stop_traffic();
+    drain();
+    if (monitors[0].accepts != 1)
+      fail($sformatf("model accepted the TTI %0d times", monitors[0].accepts));
+    check_status();
+    check_counters(10'b1);
+    check_tti(0);
+
+    // clients other than 0 are invalid in OTU4 mode
+    clients = '{1, 9, 0, 12};
+    set_traffic(clients, 1, 2);
+    wait_core(2000);
+    stop_traffic();
+    check_all(10'b1);
+  endtask
+
+  // FEC, BIP-8 and SM fields on four clients
+  task automatic test_fec_sm();
+    int clients[$];
+    otu_source source;
+
+    for (int c = 0; c < 4; c++)
+      start_stream(c, 40 + 7 * c, 60 * c);
+
+    // client 0: symbol errors per lane and row
+    source = sources[0];
+    source.touch(2);
+    source.plans[2].fec_symbols[0][0] = 1;
+    source.touch(3);
+    source.plans[3].fec_symbols[1][0] = 1;
+    source.plans[3].fec_symbols[1][5] = 2;
+    source.plans[3].fec_symbols[1][15] = 1;
+    source.plans[3].fec_symbols[3][9] = 3;
+    source.touch(4);
+    for (int r = 0; r < ROWS; r++)
+      for (int l = 0; l < LANES; l++)
+        source.plans[4].fec_symbols[r][l] = 1 + (r + l) % 4;
+    source.touch(5);
+    source.plans[5].fec_symbols[2][7] = 8;
+    for (int l = 0; l < LANES; l++)
+      source.plans[5].fec_symbols[3][l] = 1;
+    source.touch(6);
+    source.plans[6].fec_symbols[0][13] = 1;
+
+    // client 1: BIP-8 errors
+    source = sources[1];
+    source.touch(3);
+    source.plans[3].bip_flip = 8'h01;
+    source.touch(4);
+    source.plans[4].bip_flip = 8'hFF;
+    source.touch(5);
+    source.plans[5].bip_flip = 8'h5A;
+    source.plans[5].fec_symbols[2][2] = 1;
+
+    // client 2: BEI, BIAE, BDI and IAE
+    source = sources[2];
+    for (int f = 2; f < 10; f++)
+      source.touch(f);
+    source.plans[2].set_status = 1;
+    source.plans[2].status_byte = 8'h30;
+    source.plans[3].set_status = 1;
+    source.plans[3].status_byte = 8'hB0;
+    source.plans[4].set_status = 1;
+    source.plans[4].status_byte = 8'h80;
+    source.plans[5].set_status = 1;
+    source.plans[5].status_byte = 8'h08;
+    source.plans[6].set_status = 1;
+    source.plans[6].status_byte = 8'h04;
+    source.plans[7].set_status = 1;
+    source.plans[7].status_byte = 8'hC3;
+    source.plans[8].set_status = 1;
+    source.plans[8].status_byte = 8'h9D;
+    source.plans[9].set_status = 1;
+    source.plans[9].status_byte = 8'h00;
+
+    // client 3: everything at once
+    source = sources[3];
+    source.touch(3);
+    source.plans[3].set_status = 1;
+    source.plans[3].status_byte = 8'h1F;
+    source.plans[3].bip_flip = 8'h80;
+    source.plans[3].fec_symbols[0][3] = 1;
+    source.plans[3].fec_symbols[2][11] = 2;
+
+    write_enable(10'b1111);
+    clients = '{0, 1, 2, 3};
+    set_traffic(clients, 1, 1);
+    while (sources[2].frame_number < 11 || sources[0].frame_number < 11)
+      wait_core(100);
+    stop_traffic();
+    check_all(10'b1111);
+  endtask
+
+  // FAS loss and recovery at each byte offset, presync failure and multiframe loss
+  task automatic test_alignment();
+    int clients[$];
+    otu_source source;
+    int frame;
+    int lead;
+    int offset;
+    int slip;
+
+    // four clients, four recoveries each, each at its own offset
+    for (int c = 0; c < 4; c++) begin
+      lead = 17 * c;
+      start_stream(c, lead, 40 * c);
+      source = sources[c];
+      offset = lead % 16;
+      frame = 2;
+      for (int r = 0; r < 4; r++) begin
+        for (int f = frame; f < frame + 5; f++) begin
+          source.touch(f);
+          source.plans[f].corrupt_fas = 1;
+        end
+        slip = (4 * c + r - offset + 16) % 16 + 16 * (r + 1);
+        offset = (offset + slip) % 16;
+        source.touch(frame + 5);
+        source.plans[frame + 5].slip_bytes = slip;
+        frame += 7;
+      end
+    end
+
+    // presync failure on client 0 after its last recovery
+    source = sources[0];
+    source.touch(29);
+    source.plans[29].corrupt_fas = 1;
+
+    // a lasting MFAS jump and a single bad MFAS on client 1
+    source = sources[1];
+    source.touch(31);
+    source.plans[31].mfas_step = 9;
+    source.touch(39);
+    source.plans[39].mfas_glitch = 1;
+
+    // one or four FAS misses stay in frame on client 2
+    source = sources[2];
+    source.touch(31);
+    source.plans[31].corrupt_fas = 1;
+    for (int f = 33; f < 37; f++) begin
+      source.touch(f);
+      source.plans[f].corrupt_fas = 1;
+    end
+
+    write_enable(10'b1111);
+    clients = '{0, 1, 2, 3};
+    set_traffic(clients, 1, 1);
+    while (sources[0].frame_number < 36 || sources[1].frame_number < 42 || sources[2].frame_number < 39)
+      wait_core(100);
+    stop_traffic();
+    check_all(10'b1111);
+  endtask
+
+  // a trace change, an unstable multiframe, acceptance after three and a fourth that changes nothing
+  task automatic test_tti();
+    int clients[$];
+    otu_source source;
+
+    start_stream(4, 77, 63);
+    source = sources[4];
+    source.touch(65);
+    source.plans[65].new_tti = 1;
+    for (int i = 0; i < TTI_BYTES; i++)
+      source.plans[65].tti[i] = byte'(8'h30 + i % 10);
+    write_enable(10'b10000);
+    clients.push_back(4);
+    set_traffic(clients, 1, 1);
+
+    // one more identical multiframe leaves the accepted trace as it is
+    while (sources[4].frame_number < 322)
+      wait_core(100);
+    stop_traffic();
+    drain();
+    if (monitors[4].accepts != 1 || live[4][CNT_TTI_UNSTABLE] != 1)
+      fail($sformatf("expected one acceptance and one unstable multiframe, saw %0d and %0d", monitors[4].accepts,
+                     live[4][CNT_TTI_UNSTABLE]));
+    check_status();
+    check_counters(10'b10000);
+    check_tti(4);
+  endtask
+
+  // a core reset on its own while traffic runs, with a CLIENT_ENABLE write at a chosen distance from its start
+  task automatic core_reset_in_traffic(int write_offset, bit pm_level, int release_phase, logic [CLIENTS-1:0] after);
+    logic [31:0] data;
+    bit error;
+    bit write_error;
+    bit write_done;
+    int tries;
+    int clients[$];
+
+    pm_tick = pm_level;
+    if (pm_level != pm_tick_level) begin
+      snapshot_copies++;
+      pm_tick_level = pm_level;
+    end
+    wait_core(600);
+
+    write_done = 0;
+    fork
+      begin
+        logic [31:0] unused;
+        if (write_offset > 0)
+          wait_core(write_offset);
+        ahb_next(1, ADDR_CLIENT_ENABLE, 3'd2, 32'h0155, unused, write_error);
+        write_done = 1;
+      end
+    join_none
+    if (write_offset < 0)
+      wait_core(-write_offset);
+    @(negedge core_clk);
+    core_rst_n = 0;
+
+    // words keep coming through the release and stop well before the sweep ends
+    wait_core(40);
+    repeat (release_phase) @(posedge core_clk);
+    #0.2;
+    core_rst_n = 1;
+    if (write_done) begin
+      ahb_access(0, ADDR_LIVE, 3'd2, 0, data, error);
+      if (!error)
+        fail("read in the first cycle after core reset got OKAY");
+    end
+    while (!write_done)
+      wait_core(1);
+    $display("resets: write at %0d cycles from core reset answered %s", write_offset, response(write_error));
+    if (write_offset >= 10 && !write_error)
+      fail("write during core reset or the memory sweep answered OKAY");
+    wait_core(8);
+    traffic_on = 0;
+    ahb_next(0, ADDR_STATUS, 3'd2, 0, data, error);
+    if (!error)
+      fail("read during the memory sweep got OKAY");
+
+    // the first read that the sweep lets through sees a cleared memory
+    tries = 0;
+    do begin
+      ahb_next(0, ADDR_LIVE + 13'(64 * 9 + 4 * 15), 3'd2, 0, data, error);
+      tries++;
+    end while (error && tries < 300);
+    if (error)
+      fail("core never answered after reset");
+    else if (data !== 0)
+      fail($sformatf("first counter read after the sweep returned %h", data));
+    wait_ready();
+    check_status();
+    expect_read(ADDR_CLIENT_ENABLE, 0, "CLIENT_ENABLE after core reset");
+
+    // back to traffic with new streams
+    start_all(211);
+    write_enable(after);
+    for (int c = 0; c < CLIENTS; c++)
+      if (after[c])
+        clients.push_back(c);
+    clients.push_back(12);
+    set_traffic(clients, 1, 1);
+  endtask
+
+  task automatic test_resets();
+    int clients[$];
+    logic [31:0] data;
+    bit error;
+    int fab_wait;
+
+    pm_tick_level = 0;
+    start_all(211);
+    write_enable(10'b1111);
+    clients = '{0, 1, 2, 3, 12};
+    set_traffic(clients, 1, 1);
+    wait_in_frame(10'b1111, 30000);
+
+    // dmx reset: words in the reset are lost, queued ones are reported
+    @(negedge dmx_clk);
+    dmx_rst_n = 0;
+    wait_core(30);
+    #0.3;
+    dmx_rst_n = 1;
+    wait_core(6000);
+
+    // xc reset on its own
+    @(negedge xc_clk);
+    xc_rst_n = 0;
+    repeat (20) @(posedge xc_clk);
+    #0.2;
+    xc_rst_n = 1;
+    repeat (20) @(posedge xc_clk);
+
+    // fab reset inside a transfer that waits for the core domain
+    @(negedge fab_clk);
+    fab_rst_n = 0;
+    ahb_access(0, ADDR_LIVE, 3'd2, 0, data, error);
+    $display("resets: read caught by fab reset answered %s", response(error));
+    if (!error && fab_in_reset)
+      fail("transfer caught by fab reset answered OKAY");
+    fab_wait = 0;
+    while (!fab_in_reset && fab_wait < 10) begin
+      @(posedge fab_clk);
+      fab_wait++;
+    end
+    @(negedge fab_clk);
+    ahb_access(1, ADDR_CLIENT_ENABLE, 3'd2, 32'h3FF, data, error);
+    @(negedge fab_clk);
+    ahb_access(0, ADDR_ID, 3'd2, 0, data, error);
+    repeat (4) @(posedge fab_clk);
+
+    // an access in the first cycle after the port rises, then in the first cycle that runs
+    @(negedge fab_clk);
+    fab_rst_n = 1;
+    ahb_access(0, ADDR_ID, 3'd2, 0, data, error);
+    while (fab_in_reset && fab_high_edges < 4) begin
+      @(posedge fab_clk);
+      #0.01;
+    end
+    if (!fab_in_reset)
+      fail("first fab cycle after reset missed");
+    ahb_access(0, ADDR_CLIENT_ENABLE, 3'd2, 0, data, error);
+    if (error || data !== 32'(enable_mask))
+      fail($sformatf("first read after fab reset: %s %h", response(error), data));
+    expect_read(ADDR_CLIENT_ENABLE, 32'(enable_mask), "CLIENT_ENABLE after fab reset");
+    wait_core(3000);
+
+    // core resets at several phases of an AHB write, with pm_tick high at one of them
+    core_reset_in_traffic(-30, 1, 0, 10'b1111);
+    wait_core(8000);
+    core_reset_in_traffic(0, 1, 1, 10'b1111);
+    wait_core(8000);
+    core_reset_in_traffic(2, 0, 0, 10'b1111);
+    wait_core(8000);
+    core_reset_in_traffic(25, 0, 1, 10'b1111);
+    wait_core(8000);
+
+    // writes raised after the port rises, before and while the core logic leaves reset
+    for (int offset = 39; offset < 53; offset++)
+      core_reset_in_traffic(offset, 0, offset % 2, 0);
+
+    // the first burst of every client after a core reset
+    core_reset_in_traffic(38, 1, 0, ALL_CLIENTS);
+    wait_in_frame(ALL_CLIENTS, 40000);
+    stop_traffic();
+    check_all(ALL_CLIENTS);
+    snapshot_and_check(10'b0001);
+  endtask
+
+  // register access rules and dropped words
+  task automatic test_ahb();
+    int clients[$];
+    logic [31:0] data;
+    logic [12:0] unmapped[$];
+    logic [12:0] read_only[$];
+    bit error;
+
+    expect_read(ADDR_ID, ID_VALUE, "ID");
+    reg_write(ADDR_CLIENT_ENABLE, 32'hFFFF_FC00);
+    expect_read(ADDR_CLIENT_ENABLE, 0, "CLIENT_ENABLE unused bits");
+    reg_write(ADDR_CONTROL, 32'hFFFF_FFFE);
+    expect_read(ADDR_CONTROL, 0, "CONTROL unused bits");
+    reg_write(ADDR_OVERFLOW_FLAGS, 32'hFFFF_FFFF);
+    expect_read(ADDR_OVERFLOW_FLAGS, 0, "OVERFLOW_FLAGS");
+
+    // IDLE and BUSY get zero-wait OKAY
+    for (int kind = 0; kind < 2; kind++) begin
+      @(negedge fab_clk);
+      ahb_busy = 1;
+      ahb_hsel = 1;
+      ahb_htrans = 2'(kind);
+      ahb_haddr = ADDR_CLIENT_ENABLE;
+      ahb_hwrite = 1;
+      @(negedge fab_clk);
+      ahb_hsel = 0;
+      ahb_htrans = 0;
+      ahb_hwdata = 32'h3FF;
+      if (ahb_hreadyout !== 1 || ahb_hresp !== 0)
+        fail("IDLE or BUSY transfer not answered at once with OKAY");
+      @(negedge fab_clk);
+      ahb_busy = 0;
+    end
+    expect_read(ADDR_CLIENT_ENABLE, 0, "CLIENT_ENABLE after IDLE and BUSY");
+
+    // errors
+    unmapped = '{13'h020, 13'h03C, 13'h068, 13'h07C, 13'h3FC, 13'h680, 13'h7FC, 13'hA80, 13'hBFC, 13'hE80, 13'hFFC,
+                 13'h1280, 13'h1FFC};
+    foreach (unmapped[i]) begin
+      expect_error(0, unmapped[i], 3'd2, "unmapped");
+      expect_error(1, unmapped[i], 3'd2, "unmapped");
+    end
+    read_only = '{ADDR_ID, ADDR_STATUS, ADDR_OVERFLOW_DROPS, ADDR_INVALID_DROPS, ADDR_SNAPSHOT_GENERATION, 13'h040, 13'h064,
+                  13'h400, 13'h67C, 13'h800, 13'hA7C, 13'hC00, 13'hE7C, 13'h1000, 13'h127C};
+    foreach (read_only[i])
+      expect_error(1, read_only[i], 3'd2, "read-only");
+    for (int size = 0; size < 8; size++)
+      if (size != 2) begin
+        expect_error(1, ADDR_CLIENT_ENABLE, 3'(size), "wrong size");
+        expect_error(0, ADDR_ID, 3'(size), "wrong size");
+      end
+    foreach (read_only[i]) begin
+      expect_error(0, read_only[i] + 13'd1, 3'd2, "misaligned");
+      expect_error(0, read_only[i] + 13'd2, 3'd2, "misaligned");
+    end
+    expect_error(1, ADDR_CLIENT_ENABLE + 13'd1, 3'd2, "misaligned");
+    expect_error(1, ADDR_CONTROL + 13'd3, 3'd2, "misaligned");
+    expect_read(ADDR_CLIENT_ENABLE, 0, "CLIENT_ENABLE after refused writes");
+    expect_read(ADDR_CONTROL, 0, "CONTROL after refused writes");
+
+    // invalid and disabled clients
+    for (int c = 0; c < CLIENTS; c++)
+      start_stream(c, 3 + 97 * c, 5 * c);
+    write_enable(10'b0000110101);
+    clients = '{0, 1, 2, 4, 5, 10, 15, 7, 11};
+    set_traffic(clients, 3, 4);
+    wait_in_frame(10'b0000110101, 40000);
+    write_enable(10'b0000100111);
+    wait_core(6000);
+    stop_traffic();
+    check_all(10'b0000110111);
+  endtask
+
+  // one client takes more than its share while nine others have words queued
+  task automatic test_overflow();
+    int clients[$];
+    logic [31:0] data;
+
+    start_all(300);
+    write_enable(ALL_CLIENTS);
+    all_clients(clients);
+    clients.delete(0);
+    set_traffic(clients, 1, 1);
+    traffic_random = 1;
+    wait_core(3000);
+    overflow_allowed[0] = 1;
+    stop_traffic();
+
+    // client 0 takes one word of every pair, the other nine share the rest
+    for (int i = 0; i < 4000; i++)
+      script.push_back('{0, 1 + i % 9, 0});
+    wait_script();
+    wait_core(2000);
+    reg_read(ADDR_OVERFLOW_DROPS, data);
+    $display("overflow: %0d words dropped for a full region", data);
+    if (data == 0)
+      fail("no overflow from client 0 at half the ingress rate behind nine queued clients");
+    reg_read(ADDR_OVERFLOW_FLAGS, data);
+    if (data !== 32'b1)
+      fail($sformatf("OVERFLOW_FLAGS %h, expected client 0 alone", data));
+    reg_write(ADDR_OVERFLOW_FLAGS, 32'b1);
+    expect_read(ADDR_OVERFLOW_FLAGS, 0, "OVERFLOW_FLAGS after clearing");
+    write_enable(10'b1111111110);
+    start_stream(0, 40, 3);
+    write_enable(ALL_CLIENTS);
+    all_clients(clients);
+    set_traffic(clients, 1, 1);
+    wait_in_frame(ALL_CLIENTS, 40000);
+    stop_traffic();
+    drain();
+    expect_read(ADDR_INVALID_DROPS, 32'(invalid_expected), "INVALID_DROPS");
+    check_counters(10'b1111111110);
+  endtask
+
+  // context swaps: short bursts, the same client twice, re-enable, mode changes
+  task automatic test_swap();
+    int clients[$];
+
+    // first burst of every client after power-up, on short bursts
+    start_all(123);
+    write_enable(ALL_CLIENTS);
+    all_clients(clients);
+    set_traffic(clients, 2, 5);
+    traffic_random = 1;
+    wait_in_frame(ALL_CLIENTS, 80000);
+
+    // two clients taking turns, then one alone in long runs
+    stop_traffic();
+    for (int i = 0; i < 300; i++) begin
+      send_words(3, 1 + i % 5);
+      send_words(4, 1 + (i * 7) % 11);
+    end
+    send_words(5, 400);
+    send_words(6, 33);
+    send_words(5, 17);
+    wait_script();
+
+    // re-enable clients whose contexts sit in working sets, with new signals
+    set_traffic(clients, 1, 1);
+    wait_core(3000);
+    write_enable(10'b1111100111);
+    start_stream(3, 500, 90);
+    start_stream(4, 900, 91);
+    write_enable(ALL_CLIENTS);
+    wait_core(2000);
+    write_enable(10'b1111111101);
+    start_stream(1, 7, 7);
+    write_enable(ALL_CLIENTS);
+    wait_in_frame(ALL_CLIENTS, 60000);
+    stop_traffic();
+    check_all(ALL_CLIENTS);
+
+    // to OTU4 and back, in traffic
+    clients = '{0};
+    start_stream(0, 100, 1);
+    set_traffic(clients, 1, 1);
+    write_mode(1);
+    write_enable(10'b1);
+    wait_in_frame(10'b1, 8000);
+    wait_core(1000);
+    all_clients(clients);
+    set_traffic(clients, 1, 1);
+    start_all(57);
+    write_mode(0);
+    write_enable(ALL_CLIENTS);
+    wait_in_frame(ALL_CLIENTS, 40000);
+    stop_traffic();
+    check_all(ALL_CLIENTS);
+  endtask
+
+  // ten OTU2 clients at line rate, in random short bursts
+  task automatic test_line_rate();
+    int clients[$];
+    start_all(977);
+    write_enable(ALL_CLIENTS);
+    all_clients(clients);
+    set_traffic(clients, 837, 1000);
+    traffic_random = 1;
+    wait_in_frame(ALL_CLIENTS, 60000);
+    wait_core(10000);
+    stop_traffic();
+    check_all(ALL_CLIENTS);
+  endtask
+
+  // snapshot reads that straddle copies
+  task automatic read_snapshot(int client, output bit stable, output logic [31:0] values[16], output logic [31:0] generation);
+    logic [31:0] last;
+    reg_read(ADDR_SNAPSHOT_GENERATION, generation);
+    for (int k = 0; k < 16; k++)
+      reg_read(ADDR_SNAPSHOT + 13'(64 * client + 4 * k), values[k]);
+    reg_read(ADDR_SNAPSHOT_GENERATION, last);
+    stable = (generation == last && generation[0] == 0);
+  endtask
+
+  task automatic test_snapshot();
+    int clients[$];
+    logic [31:0] values[16];
+    logic [31:0] previous[16];
+    logic [31:0] generation;
+    longint toggle_cycle;
+    bit stable;
+    int straddled;
+    int tries;
+
+    start_all(1000);
+    write_enable(ALL_CLIENTS);
+    all_clients(clients);
+    set_traffic(clients, 1, 1);
+    wait_in_frame(ALL_CLIENTS, 60000);
+    foreach (previous[k])
+      previous[k] = 0;
+
+    // each word of a straddled read is the old snapshot or a live value from the copy
+    straddled = 0;
+    for (int second = 0; second < 6; second++) begin
+      wait_core(1500 + 333 * second);
+      pm_tick = ~pm_tick;
+      snapshot_copies++;
+      toggle_cycle = core_cycle;
+      tries = 0;
+      do begin
+        read_snapshot(9, stable, values, generation);
+        tries++;
+        for (int k = 0; k < 16; k++)
+          if (values[k] != previous[k] && (values[k] < counter_before(9, k, toggle_cycle - COUNTER_SETTLE) ||
+                                           values[k] > live[9][k]))
+            fail($sformatf("snapshot counter %0d of client 9 is %0d, outside the copy", k, values[k]));
+        if (!stable)
+          straddled++;
+      end while (!(stable && generation == 32'(2 * snapshot_copies)) && tries < 20);
+      if (!(stable && generation == 32'(2 * snapshot_copies)))
+        fail($sformatf("SNAPSHOT_GENERATION stays at %0d", generation));
+      previous = values;
+    end
+    $display("snapshot: %0d reads straddled a copy", straddled);
+
+    // records of all clients meet a running copy, so the counter updates queue up behind it
+    stop_traffic();
+    start_all(0);
+    write_enable(0);
+    write_enable(ALL_CLIENTS);
+    set_traffic(clients, 1, 1);
+    wait_in_frame(ALL_CLIENTS, 40000);
+    while (sources[0].words_to_frame_end() > 8)
+      wait_core(4);
+    pm_tick = ~pm_tick;
+    snapshot_copies++;
+    wait_core(400);
+
+    // an edge during a copy starts one more after it
+    pm_tick = ~pm_tick;
+    wait_core(30);
+    pm_tick = ~pm_tick;
+    snapshot_copies += 2;
+    stop_traffic();
+    drain();
+    check_status();
+    snapshot_and_check(ALL_CLIENTS);
+    check_counters(ALL_CLIENTS);
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "otu4": test_otu4();
+      "fec_sm": test_fec_sm();
+      "alignment": test_alignment();
+      "tti": test_tti();
+      "resets": test_resets();
+      "ahb": test_ahb();
+      "overflow": test_overflow();
+      "swap": test_swap();
+      "line_rate": test_line_rate();
+      "snapshot": test_snapshot();
+      default: fail($sformatf("no test %s", name));
+    endcase
+  endtask
