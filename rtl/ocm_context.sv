@@ -267,7 +267,7 @@ module ocm_context
         end
         for (int b = 1; b < BEATS; b++) begin
           if (write_beat[b]) begin
-            write_data = write_data | BEAT_BITS'(syndrome[s][(b - 1) * LANES_PER_BEAT +: LANES_PER_BEAT]);
+            write_data = write_data | BEAT_BITS'(syndrome[s] >> ((b - 1) * BEAT_BITS));
           end
         end
       end

@@ -230,7 +230,7 @@ module ocm_tti
         tag_next.data = pending_data[c];
         tag_next.last = pending_last[c];
         tag_next.check = pending_check[c];
-        byte_read_addr = {4'(c), pending_index[c][5:2]};
+        byte_read_addr = {4'(c), tag_next.index[5:2]};
       end
     end
     if (ahb_grant_received) begin
