@@ -43,6 +43,9 @@ module ocm_context
 
   logic [BEAT_BITS-1:0] read_data;
   logic [BEAT_BITS-1:0] write_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [$bits(syndrome_ctx_t)-1:0] beat_source;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [WORK_SETS-1:0][BEAT_BITS-1:0] beat0_image;
 
   // store port registers, one copy per macro
@@ -260,14 +263,17 @@ module ocm_context
   // the wd pins are the only store inputs not driven straight from flops
   always_comb begin
     write_data = '0;
+    beat_source = '0;
     for (int s = 0; s < WORK_SETS; s++) begin
       if (write_set == s[0]) begin
         if (write_beat[0]) begin
           write_data = write_data | beat0_image[s];
         end
         for (int b = 1; b < BEATS; b++) begin
+          // shift at full width first, since a size cast would truncate the operand
+          beat_source = syndrome[s] >> ((b - 1) * BEAT_BITS);
           if (write_beat[b]) begin
-            write_data = write_data | BEAT_BITS'(syndrome[s] >> ((b - 1) * BEAT_BITS));
+            write_data = write_data | beat_source[BEAT_BITS-1:0];
           end
         end
       end
