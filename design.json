@@ -119,7 +119,8 @@
       "+test=overflow",
       "+test=swap",
       "+test=line_rate",
-      "+test=snapshot"
+      "+test=snapshot",
+      "+test=frame_search"
     ]
   },
   "spec": "doc/specification.rst",

@@ -36,7 +36,6 @@ package ocm_model_pkg;
   // one expected record with what the bench needs to judge it
   typedef struct {
     record_t record;
-    logic [31:0] mask;
     longint last_word_cycle;
     int frame;
   } expected_t;
@@ -132,6 +131,7 @@ package ocm_model_pkg;
     int fec_symbols[ROWS][LANES];
     bit new_tti;
     byte unsigned tti[TTI_BYTES];
+    bit decoy_fas;
   } frame_plan_t;
 
   class otu_source;
@@ -174,6 +174,7 @@ package ocm_model_pkg;
       plan.set_status = 0;
       plan.status_byte = 0;
       plan.new_tti = 0;
+      plan.decoy_fas = 0;
       foreach (plan.fec_symbols[r, l])
         plan.fec_symbols[r][l] = 0;
       foreach (plan.tti[i])
@@ -231,6 +232,11 @@ package ocm_model_pkg;
       content[7] = tti[mfas % TTI_BYTES];
       content[8] = opu_bip[1] ^ plan.bip_flip;
       content[9] = status_byte;
+
+      // a second FAS on the line right behind the real one
+      if (plan.decoy_fas)
+        for (int i = 0; i < 6; i++)
+          content[6 + i] = byte'(i < 3 ? 8'hF6 : 8'h28) ^ scramble_key[6 + i];
 
       // BIP-8 of this frame, carried two frames later
       bip = 0;
@@ -316,7 +322,6 @@ package ocm_model_pkg;
     bit tti_armed;
     bit tti_first_pending;
     bit tti_differs;
-    bit tti_uncertain;
     int tti_run;
     int tti_matches;
     bit tti_accepted;
@@ -348,7 +353,6 @@ package ocm_model_pkg;
       in_multiframe = 0;
       mfas_misses = 0;
       tti_armed = 0;
-      tti_uncertain = 0;
       frame_count = 0;
     endfunction
 
@@ -363,10 +367,9 @@ package ocm_model_pkg;
       expected.delete();
     endfunction
 
-    function void emit(record_t record, logic [31:0] mask, longint cycle);
+    function void emit(record_t record, longint cycle);
       expected_t entry;
       entry.record = record;
-      entry.mask = mask;
       entry.last_word_cycle = cycle;
       entry.frame = frame_count;
       expected.push_back(entry);
@@ -385,7 +388,6 @@ package ocm_model_pkg;
 
     function void tti_restart();
       tti_armed = 0;
-      tti_uncertain = 0;
     endfunction
 
     // multiframe tracking, in sync only
@@ -415,9 +417,6 @@ package ocm_model_pkg;
       int index;
       if (!in_multiframe)
         return;
-      // a frame counted in multiframe with a wrong MFAS leaves the trace index open
-      if (mfas_misses != 0)
-        tti_uncertain = 1;
       index = mfas % TTI_BYTES;
       if (!tti_armed) begin
         tti_armed = 1;
@@ -428,6 +427,8 @@ package ocm_model_pkg;
       if (index == 0) begin
         tti_run = 0;
         tti_differs = 0;
+      end else if (index != tti_run) begin
+        tti_run = -1;
       end
       if (tti_run >= 0) begin
         if (received_tti[index] != value)
@@ -458,7 +459,6 @@ package ocm_model_pkg;
 
     function void frame_end(longint cycle);
       record_t record;
-      logic [31:0] mask;
 
       bip_history[1] = bip_history[0];
       bip_history[0] = bip_running;
@@ -476,17 +476,13 @@ package ocm_model_pkg;
         record.tti_accepted = tti_accepted;
         record.tti_unstable = tti_unstable;
         record.mfas = mfas[5:0];
-        mask = '1;
-        if (tti_uncertain)
-          mask[7:6] = 0;
-        emit(record, mask, cycle);
+        emit(record, cycle);
       end
       frame_count++;
     endfunction
 
     function void frame_start_check(longint cycle);
       record_t record;
-      logic [31:0] mask;
       fas_error = !fas_good;
       if (state == PRESYNC) begin
         if (fas_good) begin
@@ -507,11 +503,9 @@ package ocm_model_pkg;
           record.client = 4'(client);
           record.fas_error = 1;
           record.out_of_frame = 1;
+          record.out_of_multiframe = 1;
           record.mfas = in_multiframe ? expected_mfas[5:0] : 6'(previous_mfas + 1);
-          // the out-of-multiframe bit of this record is not defined
-          mask = '1;
-          mask[8] = 0;
-          emit(record, mask, cycle);
+          emit(record, cycle);
           state = HUNT;
           hunt_hold = 1;
           window_fill = 0;
@@ -534,6 +528,8 @@ package ocm_model_pkg;
       bit errored;
 
       if (state == HUNT) begin
+        if (hunt_hold)
+          return;
         if (window_fill == 6) begin
           for (int i = 0; i < 5; i++)
             window[i] = window[i + 1];
@@ -542,7 +538,7 @@ package ocm_model_pkg;
           window[window_fill] = raw;
           window_fill++;
         end
-        if (hunt_hold || window_fill < 6)
+        if (window_fill < 6)
           return;
         if (window[0] == 8'hF6 && window[1] == 8'hF6 && window[2] == 8'hF6 &&
             window[3] == 8'h28 && window[4] == 8'h28 && window[5] == 8'h28) begin

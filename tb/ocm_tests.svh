@@ -275,6 +275,24 @@
     source.touch(29);
     source.plans[29].corrupt_fas = 1;
 
+    // A second FAS follows the missed one at its MFAS byte. It starts in the word that holds the last byte of the
+    // missed FAS, so the search, which restarts with the next word, must ignore it.
+    source.plans[29].decoy_fas = 1;
+    source.plans[6].decoy_fas = 1;
+    start_stream(4, 7, 100);
+    start_stream(5, 12, 200);
+    for (int c = 4; c < 6; c++) begin
+      source = sources[c];
+      source.touch(1);
+      source.plans[1].corrupt_fas = 1;
+      source.plans[1].decoy_fas = 1;
+      for (int f = 5; f < 10; f++) begin
+        source.touch(f);
+        source.plans[f].corrupt_fas = 1;
+      end
+      source.plans[9].decoy_fas = 1;
+    end
+
     // a lasting MFAS jump and a single bad MFAS on client 1
     source = sources[1];
     source.touch(31);
@@ -291,13 +309,18 @@
       source.plans[f].corrupt_fas = 1;
     end
 
+    write_enable(10'b111111);
+    clients = '{0, 1, 2, 3, 4, 5};
+    set_traffic(clients, 1, 1);
+    while (sources[4].frame_number < 14 || sources[5].frame_number < 15)
+      wait_core(100);
     write_enable(10'b1111);
     clients = '{0, 1, 2, 3};
     set_traffic(clients, 1, 1);
     while (sources[0].frame_number < 36 || sources[1].frame_number < 42 || sources[2].frame_number < 39)
       wait_core(100);
     stop_traffic();
-    check_all(10'b1111);
+    check_all(10'b111111);
   endtask
 
   // a trace change, an unstable multiframe, acceptance after three and a fourth that changes nothing
@@ -311,6 +334,11 @@
     source.plans[65].new_tti = 1;
     for (int i = 0; i < TTI_BYTES; i++)
       source.plans[65].tti[i] = byte'(8'h30 + i % 10);
+
+    // A single bad MFAS keeps the client in multiframe but breaks the order of the indices, so the third multiframe
+    // is not complete and acceptance moves one multiframe later.
+    source.touch(150);
+    source.plans[150].mfas_glitch = 1;
     write_enable(10'b10000);
     clients.push_back(4);
     set_traffic(clients, 1, 1);
@@ -329,7 +357,8 @@
   endtask
 
   // a core reset on its own while traffic runs, with a CLIENT_ENABLE write at a chosen distance from its start
-  task automatic core_reset_in_traffic(int write_offset, bit pm_level, int release_phase, logic [CLIENTS-1:0] after);
+  task automatic core_reset_in_traffic(int write_offset, bit pm_level, int release_phase, logic [CLIENTS-1:0] after,
+                                       int hold = 40);
     logic [31:0] data;
     bit error;
     bit write_error;
@@ -360,7 +389,9 @@
     core_rst_n = 0;
 
     // words keep coming through the release and stop well before the sweep ends
-    wait_core(40);
+    wait_core(hold);
+    if (hold > 1000 && !write_done)
+      fail("AHB write waits for the end of a long core reset");
     repeat (release_phase) @(posedge core_clk);
     #0.2;
     core_rst_n = 1;
@@ -476,6 +507,8 @@
     wait_core(8000);
     core_reset_in_traffic(25, 0, 1, 10'b1111);
     wait_core(8000);
+    core_reset_in_traffic(25, 0, 0, 10'b1111, 3000);
+    wait_core(2000);
 
     // writes raised after the port rises, before and while the core logic leaves reset
     for (int offset = 39; offset < 53; offset++)
@@ -562,45 +595,88 @@
     check_all(10'b0000110111);
   endtask
 
-  // one client takes more than its share while nine others have words queued
+  function automatic int records_since(int client, longint cycle);
+    int count;
+    count = 0;
+    foreach (record_log[i])
+      if (record_log[i].client == client && record_log[i].cycle >= cycle)
+        count++;
+    return count;
+  endfunction
+
+  // every region holds a backlog, then every word goes to client 0
   task automatic test_overflow();
     int clients[$];
-    logic [31:0] data;
+    int top_up[$];
+    logic [31:0] drops;
+    longint offered_before;
+    longint offered_since;
+    longint switch_cycle;
+    longint waited;
+    bit pending;
 
-    start_all(300);
-    write_enable(ALL_CLIENTS);
-    all_clients(clients);
-    clients.delete(0);
-    set_traffic(clients, 1, 1);
-    traffic_random = 1;
-    wait_core(3000);
-    overflow_allowed[0] = 1;
-    stop_traffic();
-
-    // client 0 takes one word of every pair, the other nine share the rest
-    for (int i = 0; i < 4000; i++)
-      script.push_back('{0, 1 + i % 9, 0});
-    wait_script();
-    wait_core(2000);
-    reg_read(ADDR_OVERFLOW_DROPS, data);
-    $display("overflow: %0d words dropped for a full region", data);
-    if (data == 0)
-      fail("no overflow from client 0 at half the ingress rate behind nine queued clients");
-    reg_read(ADDR_OVERFLOW_FLAGS, data);
-    if (data !== 32'b1)
-      fail($sformatf("OVERFLOW_FLAGS %h, expected client 0 alone", data));
-    reg_write(ADDR_OVERFLOW_FLAGS, 32'b1);
-    expect_read(ADDR_OVERFLOW_FLAGS, 0, "OVERFLOW_FLAGS after clearing");
-    write_enable(10'b1111111110);
-    start_stream(0, 40, 3);
+    start_all(1020);
     write_enable(ALL_CLIENTS);
     all_clients(clients);
     set_traffic(clients, 1, 1);
     wait_in_frame(ALL_CLIENTS, 40000);
+
+    // At the full rate every region stays below the 16 words that make a client eligible, and an eligible client 0
+    // would then be drained alone at the rate it receives. A few words to each other client first make them
+    // eligible, so that their bursts alternate with client 0's while it receives every word. Several top-up sizes
+    // are tried, each after the full rate has rebuilt the backlogs.
+    overflow_allowed[0] = 1;
+    switch_cycle = core_cycle;
+    offered_before = client_offered[0];
+    top_up = '{9, 10, 11, 12};
+    foreach (top_up[t]) begin
+      for (int c = 1; c < CLIENTS; c++)
+        for (int i = 0; i < top_up[t]; i += 2)
+          script.push_back('{c, c, 0});
+      for (int i = 0; i < 150; i++)
+        script.push_back('{0, 0, 0});
+      wait_script();
+      wait_core(1500);
+    end
     stop_traffic();
-    drain();
-    expect_read(ADDR_INVALID_DROPS, 32'(invalid_expected), "INVALID_DROPS");
-    check_counters(10'b1111111110);
+    wait_core(200);
+
+    reg_read(ADDR_OVERFLOW_DROPS, drops);
+    offered_since = client_offered[0] - offered_before;
+    $display("overflow: %0d of %0d words of client 0 dropped for a full region", drops, offered_since);
+    if (drops == 0 || longint'(drops) > offered_since)
+      fail($sformatf("OVERFLOW_DROPS %0d, expected 1 to %0d", drops, offered_since));
+    expect_read(ADDR_INVALID_DROPS, 32'(invalid_expected), "INVALID_DROPS after overflow");
+
+    // flags are cleared only by a one in their own bit
+    expect_read(ADDR_OVERFLOW_FLAGS, 32'b1, "OVERFLOW_FLAGS after overflow");
+    reg_write(ADDR_OVERFLOW_FLAGS, 32'h0);
+    expect_read(ADDR_OVERFLOW_FLAGS, 32'b1, "OVERFLOW_FLAGS after writing zero");
+    reg_write(ADDR_OVERFLOW_FLAGS, 32'hFFFF_FFFE);
+    expect_read(ADDR_OVERFLOW_FLAGS, 32'b1, "OVERFLOW_FLAGS after writing the other bits");
+    reg_write(ADDR_OVERFLOW_FLAGS, 32'b1);
+    expect_read(ADDR_OVERFLOW_FLAGS, 0, "OVERFLOW_FLAGS after clearing");
+    expect_read(ADDR_OVERFLOW_DROPS, drops, "OVERFLOW_DROPS after clearing the flags");
+    overflow_drops_expected = drops;
+
+    // client 0 starts again, and every other client ends at least one more frame
+    write_enable(10'b1111111110);
+    start_stream(0, 40, 3);
+    write_enable(ALL_CLIENTS);
+    set_traffic(clients, 1, 1);
+    waited = 0;
+    do begin
+      wait_core(256);
+      waited += 256;
+      pending = !in_frame_seen[0];
+      for (int c = 1; c < CLIENTS; c++)
+        if (records_since(c, switch_cycle) == 0)
+          pending = 1;
+    end while (pending && waited < 40000);
+    if (pending)
+      fail("a client sent no record after the overflow");
+    stop_traffic();
+    check_all(ALL_CLIENTS);
   endtask
 
   // context swaps: short bursts, the same client twice, re-enable, mode changes
@@ -750,6 +826,30 @@
     check_counters(ALL_CLIENTS);
   endtask
 
+  // a second FAS that starts in the word after the missed one must be found
+  task automatic test_frame_search();
+    int clients[$];
+    otu_source source;
+
+    start_stream(0, 10, 30);
+    source = sources[0];
+    source.touch(1);
+    source.plans[1].corrupt_fas = 1;
+    source.plans[1].decoy_fas = 1;
+    for (int f = 5; f < 10; f++) begin
+      source.touch(f);
+      source.plans[f].corrupt_fas = 1;
+    end
+    source.plans[9].decoy_fas = 1;
+    write_enable(10'b1);
+    clients.push_back(0);
+    set_traffic(clients, 1, 1);
+    while (sources[0].frame_number < 15)
+      wait_core(100);
+    stop_traffic();
+    check_all(10'b1);
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -763,6 +863,7 @@
       "swap": test_swap();
       "line_rate": test_line_rate();
       "snapshot": test_snapshot();
+      "frame_search": test_frame_search();
       default: fail($sformatf("no test %s", name));
     endcase
   endtask

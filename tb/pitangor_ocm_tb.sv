@@ -201,6 +201,8 @@ module pitangor_ocm_tb;
   longint words_queued;
   longint record_lag_max;
   bit [CLIENTS-1:0] overflow_allowed;
+  logic [31:0] overflow_drops_expected;
+  logic [CLIENTS-1:0] overflow_flags_expected;
 
   typedef struct {
     longint cycle;
@@ -236,6 +238,7 @@ module pitangor_ocm_tb;
   int pending_client[2];
   logic [127:0] pending_word[2];
   longint words_offered;
+  longint client_offered[CLIENTS];
 
   function automatic bit client_valid(int client);
     return otu4_mode ? (client == 0) : (client >= 0 && client < CLIENTS);
@@ -282,6 +285,8 @@ module pitangor_ocm_tb;
         continue;
       client = pending_client[i];
       words_offered++;
+      if (client >= 0 && client < CLIENTS)
+        client_offered[client]++;
       if (dmx_in_reset || core_phase != CORE_RUN)
         continue;
       if (!client_valid(client) || !enable_mask[client]) begin
@@ -341,6 +346,8 @@ module pitangor_ocm_tb;
     snapshot_copies = 0;
     streaming = 0;
     overflow_allowed = 0;
+    overflow_drops_expected = 0;
+    overflow_flags_expected = 0;
     record_log.delete();
     core_reset_acted = 1;
   endfunction
@@ -391,24 +398,30 @@ module pitangor_ocm_tb;
       fail($sformatf("record of client %0d: %s", client, describe(value)));
       return;
     end
-    if (monitors[client].expected.size() == 0) begin
-      if (!overflow_allowed[client])
-        fail($sformatf("unexpected record %h (%s)", value, describe(value)));
+
+    // The model cannot tell which words of an overflowing client were dropped, so its records are counted as seen
+    // and the expected ones are let go.
+    if (overflow_allowed[client]) begin
+      monitors[client].expected.delete();
+    end else if (monitors[client].expected.size() == 0) begin
+      fail($sformatf("unexpected record %h (%s)", value, describe(value)));
       return;
+    end else begin
+      entry = monitors[client].take_expected();
+      if (value != 32'(entry.record))
+        fail($sformatf("record mismatch, frame %0d: seen %h (%s), expected %h (%s)", entry.frame, value, describe(value),
+                       32'(entry.record), describe(32'(entry.record))));
+      lag = core_cycle - entry.last_word_cycle;
+      if (lag > RECORD_LAG_LIMIT)
+        fail($sformatf("record of client %0d came %0d cycles after its frame's last word", client, lag));
+      if (lag > record_lag_max)
+        record_lag_max = lag;
+      if (probe_cycle[client] == entry.last_word_cycle) begin
+        latency_samples.push_back(int'(lag));
+        $display("probe of client %0d: word sampled at %0d, record at %0d", client, entry.last_word_cycle, core_cycle);
+      end
     end
-    entry = monitors[client].take_expected();
-    if (((value ^ 32'(entry.record)) & entry.mask) != 0 && !overflow_allowed[client])
-      fail($sformatf("record mismatch, frame %0d: seen %h (%s), expected %h (%s)", entry.frame, value, describe(value),
-                     32'(entry.record), describe(32'(entry.record))));
-    lag = core_cycle - entry.last_word_cycle;
-    if (lag > RECORD_LAG_LIMIT)
-      fail($sformatf("record of client %0d came %0d cycles after its frame's last word", client, lag));
-    if (lag > record_lag_max)
-      record_lag_max = lag;
-    if (probe_cycle[client] == entry.last_word_cycle) begin
-      latency_samples.push_back(int'(lag));
-      $display("probe of client %0d: word sampled at %0d, record at %0d", client, entry.last_word_cycle, core_cycle);
-    end
+
     live[client] = count_record(live[client], record);
     in_frame_seen[client] = !record.out_of_frame;
     record_log.push_back('{core_cycle, client, record});
@@ -734,11 +747,9 @@ module pitangor_ocm_tb;
       word = {monitor.accepted_tti[4 * w], monitor.accepted_tti[4 * w + 1], monitor.accepted_tti[4 * w + 2],
               monitor.accepted_tti[4 * w + 3]};
       expect_read(ADDR_ACCEPTED_TTI + 13'(64 * client + 4 * w), word, $sformatf("accepted TTI of client %0d", client));
-      if (!monitor.tti_uncertain) begin
-        word = {monitor.received_tti[4 * w], monitor.received_tti[4 * w + 1], monitor.received_tti[4 * w + 2],
-                monitor.received_tti[4 * w + 3]};
-        expect_read(ADDR_RECEIVED_TTI + 13'(64 * client + 4 * w), word, $sformatf("received TTI of client %0d", client));
-      end
+      word = {monitor.received_tti[4 * w], monitor.received_tti[4 * w + 1], monitor.received_tti[4 * w + 2],
+              monitor.received_tti[4 * w + 3]};
+      expect_read(ADDR_RECEIVED_TTI + 13'(64 * client + 4 * w), word, $sformatf("received TTI of client %0d", client));
     end
   endtask
 
@@ -748,8 +759,8 @@ module pitangor_ocm_tb;
     expect_read(ADDR_STATUS, expected, "STATUS");
     expect_read(ADDR_INVALID_DROPS, 32'(invalid_expected), "INVALID_DROPS");
     if (overflow_allowed == 0) begin
-      expect_read(ADDR_OVERFLOW_DROPS, 0, "OVERFLOW_DROPS");
-      expect_read(ADDR_OVERFLOW_FLAGS, 0, "OVERFLOW_FLAGS");
+      expect_read(ADDR_OVERFLOW_DROPS, overflow_drops_expected, "OVERFLOW_DROPS");
+      expect_read(ADDR_OVERFLOW_FLAGS, 32'(overflow_flags_expected), "OVERFLOW_FLAGS");
     end
     expect_read(ADDR_CONTROL, 32'(otu4_mode), "CONTROL");
     expect_read(ADDR_CLIENT_ENABLE, 32'(enable_mask), "CLIENT_ENABLE");
@@ -888,6 +899,8 @@ module pitangor_ocm_tb;
     words_offered = 0;
     record_lag_max = 0;
     overflow_allowed = 0;
+    overflow_drops_expected = 0;
+    overflow_flags_expected = 0;
     traffic_on = 0;
     traffic_random = 0;
     pending_valid = 0;
@@ -897,6 +910,7 @@ module pitangor_ocm_tb;
     for (int c = 0; c < CLIENTS; c++) begin
       monitors[c] = new(c);
       probe_cycle[c] = -1;
+      client_offered[c] = 0;
       foreach (live[c][k])
         live[c][k] = 0;
     end
