@@ -1,0 +1,155 @@
+BUILD ?= build/flow
+WORK_SETS ?= 2
+OPENROAD ?= openroad -exit -no_init
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+COMMON := flow/settings.tcl flow/open.tcl
+export BUILD
+
+.PHONY: synth floorplan place cts route reports picture ci-flow check-floorplan check-floorplan-fails clean-flow
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_3_pdn.odb
+place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_2_shift.odb
+route: $(BUILD)/5_1_grt.odb
+
+# run-time copies of the kit's Liberty: unpacked, and one SRAM view named for each corner
+LIB := build/flow/lib
+
+$(LIB)/.done:
+	mkdir -p $(LIB) $(BUILD)/reports $(BUILD)/logs
+	for file in $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_[SFT][SFT]_nldm_2*.lib*; do \
+	  case $$file in *SIMPLE_RVT_FF_nldm_250407*) continue ;; esac; \
+	  name=$$(basename $$file .gz); \
+	  case $$file in *.gz) zcat $$file > $(LIB)/$$name ;; *) cp $$file $(LIB)/$$name ;; esac; \
+	done
+	for macro in fakeregfile_128x64 fakeram7_64x256 fakeram7_256x32; do \
+	  for corner in ss ff tt; do \
+	    sed "1,5s/library *( *$$macro *)/library ($${macro}_$$corner)/" $(PLATFORM)/lib/NLDM/$$macro.lib > $(LIB)/$${macro}_$$corner.lib; \
+	  done; \
+	done
+	touch $@
+
+# TMPDIR is kept short because yosys-abc stalls under a long one
+$(BUILD)/1_synth.v: $(LIB)/.done flow/synth.tcl flow/settings.tcl $(DESIGN_FILES)
+	mkdir -p /tmp/pitangor_flow
+	DESIGN_FILES="$(DESIGN_FILES)" WORK_SETS=$(WORK_SETS) TMPDIR=/tmp/pitangor_flow \
+	  yosys -c flow/synth.tcl > $(BUILD)/logs/1_synth.log 2>&1
+
+$(BUILD)/2_1_scan.odb: $(BUILD)/1_synth.v flow/scan_swap.tcl $(COMMON)
+	$(OPENROAD) flow/scan_swap.tcl > $(BUILD)/logs/2_1_scan.log 2>&1
+
+$(BUILD)/2_2_floorplan.odb: $(BUILD)/2_1_scan.odb flow/floorplan.tcl $(COMMON)
+	$(OPENROAD) flow/floorplan.tcl > $(BUILD)/logs/2_2_floorplan.log 2>&1
+
+$(BUILD)/2_3_pdn.odb: $(BUILD)/2_2_floorplan.odb flow/pdn.tcl $(COMMON)
+	$(OPENROAD) flow/pdn.tcl > $(BUILD)/logs/2_3_pdn.log 2>&1
+
+$(BUILD)/3_1_gpl.odb: $(BUILD)/2_3_pdn.odb flow/global_place.tcl $(COMMON) $(CONSTRAINTS)
+	$(OPENROAD) flow/global_place.tcl > $(BUILD)/logs/3_1_gpl.log 2>&1
+
+$(BUILD)/3_2_scan.odb: $(BUILD)/3_1_gpl.odb flow/scan_stitch.tcl $(COMMON)
+	$(OPENROAD) flow/scan_stitch.tcl > $(BUILD)/logs/3_2_scan.log 2>&1
+
+$(BUILD)/3_place.odb: $(BUILD)/3_2_scan.odb flow/place.tcl $(COMMON)
+	$(OPENROAD) flow/place.tcl > $(BUILD)/logs/3_place.log 2>&1
+
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl $(COMMON)
+	$(OPENROAD) flow/cts.tcl > $(BUILD)/logs/4_cts.log 2>&1
+
+$(BUILD)/4_2_shift.odb: $(BUILD)/4_cts.odb flow/cts_shift.tcl $(COMMON)
+	$(OPENROAD) flow/cts_shift.tcl > $(BUILD)/logs/4_2_shift.log 2>&1
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_2_shift.odb flow/route.tcl $(COMMON)
+	$(OPENROAD) flow/route.tcl > $(BUILD)/logs/5_1_grt.log 2>&1
+
+STAGE ?= 3_place
+
+reports: $(BUILD)/$(STAGE).odb flow/report.tcl
+	STAGE=$(STAGE) MODE=func $(OPENROAD) flow/report.tcl > $(BUILD)/logs/$(STAGE)_func.log 2>&1
+	STAGE=$(STAGE) MODE=shift $(OPENROAD) flow/report.tcl > $(BUILD)/logs/$(STAGE)_shift.log 2>&1
+	cat $(BUILD)/reports/$(STAGE)_func.txt $(BUILD)/reports/$(STAGE)_shift.txt $(BUILD)/reports/$(STAGE)_density.txt
+
+picture: $(BUILD)/3_place.odb flow/picture.tcl flow/picture.py
+	$(OPENROAD) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	$(PYTHON_EXE) flow/picture.py $(BUILD)/reports/3_place_boxes.txt runs/pitangor_ocm_placed.png
+
+CHECK_INPUTS = CHECK_FLOORPLAN=$(BUILD)/2_2_floorplan.odb CHECK_PLACED=$(BUILD)/3_2_scan.odb CHECK_CHAINS=$(BUILD)/reports/chains.txt
+
+check-floorplan: $(BUILD)/3_2_scan.odb scripts/check_floorplan.tcl
+	CHECK_SETTINGS=flow/settings.tcl $(CHECK_INPUTS) $(OPENROAD) scripts/check_floorplan.tcl
+
+# the check must fail, and for the right reason, on a settings file that asks for the wrong utilization
+check-floorplan-fails: $(BUILD)/3_2_scan.odb scripts/check_floorplan.tcl
+	! CHECK_SETTINGS=tests/cases/settings_wrong_utilization.tcl $(CHECK_INPUTS) $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(BUILD)/logs/check_floorplan_bad.log 2>&1
+	grep -q "^FAIL floorplan utilization" $(BUILD)/logs/check_floorplan_bad.log
+
+# CI: synthesis through global placement and stitching, then the constraint and floorplan checks
+ci-flow: $(BUILD)/3_2_scan.odb check-floorplan check-floorplan-fails
+	STAGE=3_2_scan MODE=func $(OPENROAD) flow/report.tcl > $(BUILD)/logs/3_2_scan_func.log 2>&1
+	test -s $(BUILD)/reports/3_2_scan_func.txt
+	! grep -E "WARNING STA-[0-9]+\].*(not found|no valid objects)" $(BUILD)/logs/3_1_gpl.log $(BUILD)/logs/3_2_scan_func.log
+	grep -q "^check_setup done" $(BUILD)/reports/3_2_scan_func_check_setup.txt
+	! grep -q "unconstrained endpoint" $(BUILD)/reports/3_2_scan_func_check_setup.txt
+
+clean-flow:
+	rm -rf $(BUILD)
+
+# function checks of the RTL and the bench
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+CONFIG := signoff/pitangor_ocm.toml
+
+.PHONY: ci ci-function ci-early four-state four-state-fails scan-shift scan-shift-fails targets targets-fails own-checks signoff
+
+ci-function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/function
+
+ci-early: $(BUILD)/3_2_scan.odb
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/3_2_scan.odb -j $(SIGNOFF_JOBS) --out build/ci/early
+
+# own checks, each with a bad input that must fail it
+four-state:
+	$(PYTHON_EXE) signoff/scripts/four_state.py
+
+four-state-fails:
+	mkdir -p build/scripts
+	! $(PYTHON_EXE) signoff/scripts/four_state.py --replace rtl/ocm_passthrough.sv=tests/cases/four_state_passthrough_phase.sv \
+	  --build build/scripts/four_state_bad > build/scripts/four_state_bad.log
+	grep -q "^four_state_unknown_samples [1-9]" build/scripts/four_state_bad.log
+
+FINAL_DB ?= $(BUILD)/6_final.odb
+
+scan-shift:
+	$(PYTHON_EXE) signoff/scripts/scan_shift.py $(FINAL_DB)
+
+scan-shift-fails:
+	mkdir -p build/scripts
+	awk -f tests/cases/scan_chains_swap.awk $(BUILD)/reports/chains.txt > build/scripts/chains_swapped.txt
+	! $(PYTHON_EXE) signoff/scripts/scan_shift.py $(FINAL_DB) --chains build/scripts/chains_swapped.txt \
+	  --build build/scripts/scan_shift_bad > build/scripts/scan_shift_bad.log
+	grep -q "^scan_shift_errors [1-9]" build/scripts/scan_shift_bad.log
+
+targets:
+	TARGETS_DB=$(FINAL_DB) TARGETS_MODE=func $(OPENROAD) signoff/scripts/targets.tcl
+	TARGETS_DB=$(FINAL_DB) TARGETS_MODE=shift $(OPENROAD) signoff/scripts/targets.tcl
+
+targets-fails:
+	mkdir -p build/scripts
+	! TARGETS_DB=$(FINAL_DB) TARGETS_MODE=func TARGETS_LIMITS=tests/cases/targets_limits_tight.tcl \
+	  $(OPENROAD) signoff/scripts/targets.tcl > build/scripts/targets_tight.log
+	grep -q "^slvt_cells_pct .* FAIL" build/scripts/targets_tight.log
+
+own-checks: four-state scan-shift targets
+
+ci: ci-function ci-flow ci-early four-state four-state-fails
+
+# the whole design from a clean build, then the sign-off command and the own checks
+signoff:
+	$(MAKE) clean-flow
+	$(MAKE) $(FINAL_DB)
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
+	$(MAKE) -k own-checks

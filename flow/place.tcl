@@ -1,0 +1,21 @@
+source flow/open.tcl
+read_db $build/3_2_scan.odb
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $clock_routing_layers -]
+set_dont_use $dont_use
+
+# scan_en is a constant under case analysis, which hides its load of every scan flop from repair_design.
+# The case analysis is lifted and the fanout bounded here, so that its buffer tree is built.
+unset_case_analysis [get_ports scan_en]
+set_max_fanout $max_fanout [get_ports scan_en]
+
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $build/3_place.odb
+write_def $build/3_place.def

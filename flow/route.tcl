@@ -1,0 +1,26 @@
+source flow/open.tcl
+read_db $build/4_2_shift.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $clock_routing_layers -]
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+set_dont_use $dont_use
+
+global_route -congestion_report_file $build/reports/5_1_congestion.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+
+repair_timing -setup -setup_margin $setup_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps
+detailed_placement -max_displacement {2000 400}
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_final.rpt -allow_congestion
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+write_db $build/5_1_grt.odb

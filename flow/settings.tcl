@@ -1,0 +1,58 @@
+set design pitangor_ocm
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/flow"}]
+set threads 8
+
+# libraries
+# The unpacked Liberty stays at this path for every build folder. yosys-abc crashed in &nf when it read
+# the same files through a longer, linked path.
+set lib_dir build/flow/lib
+set vt_order {L R SL}
+set macros {fakeregfile_128x64 fakeram7_64x256 fakeram7_256x32}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
+set synth_dont_use [concat $dont_use {FAx1_* SDF* ICG* DLL* DHL* *_ASAP7_75t_R *_ASAP7_75t_SL}]
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set tap_cell TAPCELL_ASAP7_75t_L
+
+# synthesis
+set synth_period_ps 1000
+
+# floorplan
+set core_utilization 0.52
+set utilization_tolerance 0.02
+set core_aspect 1.5
+set core_margin 2.16
+set column_share {0.25 0.50 0.25}
+set macro_halo 1.0
+set hold_buffers_per_input 5
+set hold_buffer BUFx2_ASAP7_75t_L
+set channel_fill 0.5
+
+# pins
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set xc_pin_layers {M5 M7}
+set xc_pin_tracks 2
+
+# placement
+set place_density 0.62
+set max_fanout 32
+set setup_margin_ps 0
+set hold_margin_ps 0
+
+# clock tree
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+
+# routing
+set min_routing_layer M2
+set max_routing_layer M7
+set clock_routing_layers {M4 M7}
+set route_adjustment 0.25
+
+# scan
+set scan_chains 16
+set lockup_cell DLLx1_ASAP7_75t_L
+set scan_out_gate AND2x2_ASAP7_75t_L

@@ -1,0 +1,68 @@
+Runs
+====
+
+Every run below is of the full design, through the stage scripts in ``flow/`` with 8 OpenROAD threads.
+Setup slack is the worst over func and shift at the SS corner, hold the worst at the FF corner, both from
+``flow/report.tcl``. Before the clock tree the clocks are ideal, so hold is given for reference only.
+Parasitics are placement estimates until global routing. Area is the standard-cell area without SRAMs.
+Figures that rest on the typical-only SRAM views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - r01_first_placement
+     - 3_place
+     - -66.4
+     - -726.8
+     - -13.4
+     - not routed
+     - not routed
+     - 8,933
+   * - r02_first_clock_tree
+     - 4_cts, stopped in hold repair
+     - 0.1
+     - 0.0
+     - -177 (3,652 endpoints)
+     - not routed
+     - not routed
+     - not measured
+   * - r03_balanced_clock_tree
+     - 4_cts
+     - -0.9
+     - -0.9
+     - -8.3
+     - not routed
+     - not routed
+     - 9,945
+   * - r04_scan_enable_tree
+     - 4_2_shift, stopped before routing
+     - -389.1
+     - -53,180.4
+     - -6.4
+     - not routed
+     - not routed
+     - 10,379
+   * - r05_shift_balance
+     - 4_2_shift
+     - -1.4
+     - -1.6
+     - -6.4
+     - see r05
+     - not routed
+     - 10,142
+   * - r06_global_route
+     - 5_1_grt, hold repair not finished
+     - 0.08 (after repair)
+     - not measured
+     - -187.2 (before repair)
+     - 20
+     - not routed
+     - not measured

@@ -1,0 +1,2 @@
+source flow/settings.tcl
+set core_utilization 0.60
