@@ -1,0 +1,158 @@
+`timescale 1ns/1ps
+
+module four_state_tb;
+
+  localparam int RESET_CYCLES = 40;
+  localparam int SWEEP_CYCLES = 300;
+  localparam int TRAFFIC_CYCLES = 2000;
+
+  logic core_clk = 0;
+  logic dmx_clk = 0;
+  logic xc_clk = 0;
+  logic fab_clk = 0;
+  logic scan_clk = 0;
+  logic core_rst_n = 0;
+  logic dmx_rst_n = 0;
+  logic xc_rst_n = 0;
+  logic fab_rst_n = 0;
+  logic [1:0] dmx_valid = '0;
+  logic [7:0] dmx_client = '0;
+  logic [255:0] dmx_data = '0;
+  logic [527:0] xc_in = '0;
+  logic ahb_hsel = 0;
+  logic [12:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = '0;
+  logic ahb_hwrite = 0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [31:0] ahb_hwdata = '0;
+  logic pm_tick = 0;
+  logic scan_mode = 0;
+  logic scan_en = 0;
+  logic [15:0] scan_in = '0;
+  wire [527:0] xc_out;
+  wire evt_valid;
+  wire [31:0] evt_record;
+  wire ahb_hreadyout;
+  wire ahb_hresp;
+  wire [31:0] ahb_hrdata;
+  wire [15:0] scan_out;
+
+  always #0.5 core_clk = ~core_clk;
+  always #1.0 dmx_clk = ~dmx_clk;
+  always #0.454545 xc_clk = ~xc_clk;
+  always #2.0 fab_clk = ~fab_clk;
+
+  pitangor_ocm dut (
+    .core_clk(core_clk),
+    .dmx_clk(dmx_clk),
+    .xc_clk(xc_clk),
+    .fab_clk(fab_clk),
+    .scan_clk(scan_clk),
+    .core_rst_n(core_rst_n),
+    .dmx_rst_n(dmx_rst_n),
+    .xc_rst_n(xc_rst_n),
+    .fab_rst_n(fab_rst_n),
+    .dmx_valid(dmx_valid),
+    .dmx_client(dmx_client),
+    .dmx_data(dmx_data),
+    .xc_in(xc_in),
+    .xc_out(xc_out),
+    .evt_valid(evt_valid),
+    .evt_record(evt_record),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hreadyout),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata),
+    .pm_tick(pm_tick),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // unknown samples of each control output
+  bit checking = 0;
+  int samples = 0;
+  int unknown_evt_valid = 0;
+  int unknown_hreadyout = 0;
+  int unknown_hresp = 0;
+  int unknown_xc_out = 0;
+  int unknown_scan_out = 0;
+
+  always @(negedge core_clk) begin
+    if (checking) begin
+      samples++;
+      if ($isunknown(evt_valid)) unknown_evt_valid++;
+      if ($isunknown(ahb_hreadyout)) unknown_hreadyout++;
+      if ($isunknown(ahb_hresp)) unknown_hresp++;
+      if ($isunknown(xc_out)) unknown_xc_out++;
+      if ($isunknown(scan_out)) unknown_scan_out++;
+    end
+  end
+
+  task automatic ahb_transfer(input logic write, input logic [12:0] address, input logic [31:0] data);
+    @(posedge fab_clk);
+    ahb_hsel <= 1;
+    ahb_htrans <= 2'b10;
+    ahb_hwrite <= write;
+    ahb_haddr <= address;
+    @(posedge fab_clk);
+    while (ahb_hreadyout !== 1'b1) @(posedge fab_clk);
+    ahb_hsel <= 0;
+    ahb_htrans <= 2'b00;
+    ahb_hwdata <= data;
+    @(posedge fab_clk);
+    while (ahb_hreadyout !== 1'b1) @(posedge fab_clk);
+  endtask
+
+  // random words of every client on both lanes
+  always @(posedge dmx_clk) begin
+    if (checking) begin
+      dmx_valid <= 2'($urandom);
+      dmx_client <= {4'($urandom % 10), 4'($urandom % 10)};
+      for (int word = 0; word < 8; word++) begin
+        dmx_data[word * 32 +: 32] <= $urandom;
+      end
+    end
+  end
+
+  always @(posedge xc_clk) begin
+    for (int word = 0; word < 17; word++) begin
+      xc_in[word * 32 +: 32] <= $urandom;
+    end
+  end
+
+  initial begin
+    repeat (RESET_CYCLES) @(posedge core_clk);
+    core_rst_n = 1;
+    dmx_rst_n = 1;
+    xc_rst_n = 1;
+    fab_rst_n = 1;
+
+    // outputs settle within a few cycles of the slowest synchronizer
+    repeat (16) @(posedge core_clk);
+    checking = 1;
+
+    repeat (SWEEP_CYCLES) @(posedge core_clk);
+    ahb_transfer(1, 13'h008, 32'h3FF);
+    ahb_transfer(0, 13'h000, 32'h0);
+    repeat (TRAFFIC_CYCLES) @(posedge core_clk);
+    ahb_transfer(0, 13'h00C, 32'h0);
+    ahb_transfer(0, 13'h404, 32'h0);
+    pm_tick = 1;
+    repeat (400) @(posedge core_clk);
+
+    $display("unknown samples: evt_valid %0d, ahb_hreadyout %0d, ahb_hresp %0d, xc_out %0d, scan_out %0d",
+             unknown_evt_valid, unknown_hreadyout, unknown_hresp, unknown_xc_out, unknown_scan_out);
+    $display("FOUR_STATE samples %0d unknown %0d", samples,
+             unknown_evt_valid + unknown_hreadyout + unknown_hresp + unknown_xc_out + unknown_scan_out);
+    $finish;
+  end
+
+endmodule
