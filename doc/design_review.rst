@@ -22,9 +22,9 @@ A second reading of the plan added the cases S1 to S5.
        next pick, so the next burst read 12 entries past the write position.
      - high
      - Eligibility and burst length count only unclaimed words.
-     - Bench runs ``test=linerate`` (ten OTU2 clients at line rate, mostly
-       short bursts) and ``test=workload``, with the queue assertion that no
-       read passes its region's write position.
+     - Bench runs ``test=line_rate`` (ten OTU2 clients at line rate, mostly
+       short bursts), ``test=workload`` and ``test=overflow``, with the queue
+       assertion that no read passes its region's write position.
    * - R2
      - The context store, counter and TTI memories were read before anything
        wrote them, after power-up, after a core reset alone and after an
@@ -34,24 +34,27 @@ A second reading of the plan added the cases S1 to S5.
      - Per-client context-valid flags select the reset context. A 256-cycle
        sweep clears the counter and TTI memories after a core reset, and the
        core-side ports keep their in-reset behaviour until it ends.
-     - Bench runs ``test=firstburst`` (first burst of every client after
-       power-up, after a core reset in traffic, after an enable in traffic and
-       after an OTU2 to OTU4 change, and an AHB read in the first cycle after
-       READY), and the four-state Icarus run after reset.
+     - Bench runs ``test=swap`` (first burst of every client after power-up,
+       after an enable in traffic and after an OTU2 to OTU4 change) and
+       ``test=resets`` (first burst after a core reset in traffic, and the
+       first counter read after the sweep), and the four-state Icarus run
+       after reset.
    * - R3
      - A middle third of a 210 um core held about 5,600 um2 of working sets,
        context ports and syndrome logic in 6,700 um2, near 84%, while the
        outer thirds were near 12%.
      - high
      - Columns of about 50, 100 and 50 um.
-     - Placement run record in runs/, with the density of each column.
+     - Placement runs r01 and r03 in runs/, with the density of each column
+       (0.35, 0.41 and 0.40 in r03).
    * - R4
      - With one working set and registered store ends a swap idled 12 or 13
        cycles, 73.1 Gb/s, six OTU2 clients instead of seven.
      - medium
      - Store write data from the set's next state and set loads straight from
        the read data, ten idle cycles, 78.8 Gb/s.
-     - The derivation in the specification (context swap).
+     - The derivation in the specification (context swap), and bench run
+       ``test=workload`` at 128 Gb/s with two sets.
    * - R5
      - Edge detectors reset to a constant saw a false edge at release, so a
        core reset with pm_tick high started a snapshot and a pair offered with
@@ -75,7 +78,8 @@ A second reading of the plan added the cases S1 to S5.
        two seconds, and a TTI read straddling acceptance mixed two traces.
      - medium
      - Generation counts for the snapshot and for each client's accepted TTI.
-     - Bench run ``test=generations``.
+     - Bench runs ``test=otu4`` (a read straddling a TTI acceptance) and
+       ``test=snapshot`` (reads straddling a snapshot copy).
    * - R8
      - In shift, scan_clk reached four trees of 100 to 330 ps, about 160 ps of
        skew in one domain, and a fabric-to-core chain link needed 90 ps of hold
@@ -84,7 +88,9 @@ A second reading of the plan added the cases S1 to S5.
      - The scan_clk feed to each smaller root is delayed ahead of its mux, and
        every change of root in a chain passes a lockup latch.
      - Clock tree run with the shift skew across roots, shift hold at FF, and
-       the scan shift simulation through every chain (not run yet).
+       the scan shift simulation through every chain (passes on the clock
+       tree database of r05; the shift skew of 192 ps is still over the
+       limit).
    * - R9
      - The core was sized at 52% of the final cell area, so the starting
        utilization was only 46 to 50%.
@@ -101,7 +107,7 @@ A second reading of the plan added the cases S1 to S5.
      - A restart invalidates any set holding the client without saving it,
        removes its words from the queue and the drain pipeline, and forces a
        load of the reset context before its next word.
-     - Bench run ``test=swaps`` (enable with a new signal while the client's
+     - Bench run ``test=swap`` (enable with a new signal while the client's
        context is in a set, and an OTU2 to OTU4 change).
    * - S2
      - AHB writes during and just after a fabric reset were dropped with an
@@ -127,7 +133,8 @@ A second reading of the plan added the cases S1 to S5.
      - medium
      - The snapshot and TTI generation counts step at the start and the end of
        each copy, so an odd value means a copy is running.
-     - Bench run ``test=generations``.
+     - Bench runs ``test=snapshot`` and ``test=otu4`` (generation stable
+       and even around every read).
    * - S5
      - Asynchronously asserted resets drove the synchronous reset logic with an
        untimed assertion, so xc_out could show a mixed word in the cycle the

@@ -69,8 +69,10 @@ lost or reordered.
 
 The block drains one word per core_clk cycle, so two words on every dmx_clk
 cycle (128 Gb/s) are accepted without loss when the offered words are spread
-over the clients of the mode. A client that alone receives more than its share
-for longer than its region absorbs will overflow.
+over the clients of the mode. A region overflows when its client receives
+words faster than the scheduler serves it for longer than the region absorbs,
+for example when every word goes to one client while the other clients still
+hold queued words, whose bursts then alternate with its own.
 
 Frame processing
 ----------------

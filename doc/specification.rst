@@ -94,9 +94,9 @@ A word issued by the scheduler in cycle t is held by register Sn in cycle t+n.
 ========  ===================================================  ==========================
 Register  Content                                              Context used by the logic after it
 ========  ===================================================  ==========================
-S0        issue (client, set)                                  .
-S1        queue read address, straight into the SRAMs          .
-S2        queue read data, straight from the SRAMs             .
+S0        issue (client, set) and the queue read address       .
+S1        SRAM outputs (the macros' own read registers)        .
+S2        queue read data, registered straight from the SRAMs  .
 S3        word after the bank select                           aligner fields
 S4        31-byte window, rotate amount, frame position        .
 S5        aligned word                                         descrambler state
@@ -106,7 +106,10 @@ S8        frame record assembly                                .
 S9        evt_valid and evt_record at the port                 .
 ========  ===================================================  ==========================
 
-The record of a frame therefore leaves nine cycles after the issue of the word
+The queue's address register is loaded from the scheduler's next issue, in
+the same edge as S0, so the SRAM outputs can be registered directly and the
+word still reaches S3 three cycles after its issue. The record of a frame
+therefore leaves nine cycles after the issue of the word
 that holds the frame's last byte, well inside the 22 cycles allowed. The record
 path has no arbitration, so this latency holds under any traffic, and an
 assertion in the drain checks it.
@@ -114,7 +117,7 @@ assertion in the drain checks it.
 Context swap
 ~~~~~~~~~~~~
 
-The context of one client is 2,252 bits (control fields of 204 bits, and
+The context of one client is 2,235 bits (control fields of 187 bits, and
 2,048 syndrome bits). The store is two 64x256 single-port SRAMs side by side,
 64 rows of 512 bits, with five rows per client. Row 0 of a client holds the
 control fields, and rows 1 to 4 hold four lanes of syndromes each.
@@ -224,3 +227,49 @@ signal pins are on the west edge on M4. Outputs go straight into flops and
 inputs come straight from flops, except the context store's write data, which
 comes from the working set's next state as described above. Read data takes
 218 ps, or 240 ps with the 10% derate.
+
+Size and working sets
+---------------------
+
+The plan estimates about 50,000 cells. The first synthesis of the complete
+RTL (runs/r00_work_sets.rst) gave these counts.
+
+==========  ===========  ====================  ==================
+WORK_SETS   Cells        Of which buffers      Drain unit
+==========  ===========  ====================  ==================
+2           59,929       5,586                 41,360
+1           44,786       3,995                 26,381
+==========  ===========  ====================  ==================
+
+WORK_SETS is 2. One set idles ten cycles at every change of client and carries
+78.8 Gb/s, which misses the throughput of 128 Gb/s that the workload must
+sustain. Counted without synthesis buffers, as the sign-off size check counts
+them, two sets give 54,300 cells and one set 40,800, so two sets also come
+nearer the estimate. Neither count is padded or cut: the second set costs
+2,235 flops and the select and write-back of every field.
+
+Floorplan
+---------
+
+The core is sized from the synthesized scan netlist at 52% utilization, cells
+and macros over the core, with a 3:2 aspect. The first scan netlist had
+8,612 um2 of cells against the 6,764 um2 of the SRAMs, which gives a core of
+210.8 x 140.4 um inside a die of 215.1 x 144.7 um (runs/r01_first_placement.rst).
+The columns are 52.7, 105.4 and 52.7 um wide. The eight queue SRAMs stand in
+the west column, four flush with the north edge and four with the south edge,
+in mirrored pairs whose pin edges face a shared channel. The two context SRAMs
+stand in the middle column, CTX0 flush north and CTX1 flush south, with the
+working sets and the syndrome logic between them. The TTI and counter SRAMs
+stand in the east column, the received TTI and live counters to the north.
+Each channel in front of SRAM pins is sized for five hold buffers per input of
+both macros that face it, at half fill, plus a 1 um halo: 7.6 um between the
+queue SRAMs and 3.9 um between the TTI and counter SRAMs. Soft blockages keep
+logic out of the channel mouths.
+
+The demapper pins are on the west edge, beside core_clk and dmx_clk. xc_in is
+on the north edge and xc_out on the south edge over the east column, in the
+same bit order on M5 and M7, so the pass-through runs straight down the east
+column. The event, AHB, fab_clk and pm_tick pins are on the east edge, and the
+scan pins on the south edge under the west column. Placement gave column
+densities of 0.35, 0.41 and 0.40 at a utilization of 0.531
+(runs/r03_balanced_clock_tree.rst).

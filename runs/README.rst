@@ -18,6 +18,14 @@ Figures that rest on the typical-only SRAM views are estimates.
      - Overflow
      - DRC
      - Area (um2)
+   * - r00_work_sets
+     - 1_synth (both values of WORK_SETS)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 14,672 (WORK_SETS 2, with SRAMs)
    * - r01_first_placement
      - 3_place
      - -66.4
