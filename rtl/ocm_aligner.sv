@@ -42,46 +42,53 @@ module ocm_aligner
   end
 
   // hunt: fas ending in this word
-  logic [15:0] hunt_hits;
-  logic        hunt_found;
-  logic        hunt_starts_here;
-  logic [3:0]  hunt_offset;
-  logic [7:0]  hunt_mfas;
+  typedef struct packed {
+    logic       found;
+    logic       starts_here;
+    logic [3:0] offset;
+    logic [7:0] mfas;
+  } hunt_t;
 
-  // window bytes 10 to 14 are residue, which is not searched before the
-  // client has seen its first word
-  always_comb begin
+  // the first hit wins, and a frame starting at window bytes 10 to 15 has its
+  // first aligned word in this window
+  function automatic hunt_t search(input logic [15:0] hits, input logic [247:0] bytes);
+    hunt_t result;
+    logic [15:0] first;
+    result = '0;
     for (int i = 0; i < 16; i++) begin
-      hunt_hits[i] = fas_at[i + 10] & (ctx.residue_valid | (i >= 5));
+      first[i] = hits[i] && (hits & ((16'd1 << i) - 16'd1)) == '0;
     end
-  end
-
-  // first hit only, as a one-hot select
-  logic [15:0] hunt_first;
-
-  always_comb begin
+    result.found = |hits;
+    result.starts_here = |first[5:0];
     for (int i = 0; i < 16; i++) begin
-      hunt_first[i] = hunt_hits[i] && (hunt_hits & ((16'd1 << i) - 16'd1)) == '0;
-    end
-  end
-
-  assign hunt_found = |hunt_hits;
-  assign hunt_starts_here = |hunt_first[5:0];
-
-  always_comb begin
-    hunt_offset = '0;
-    hunt_mfas = '0;
-    for (int i = 0; i < 16; i++) begin
-      if (hunt_first[i]) begin
-        hunt_offset = hunt_offset | 4'(i + 10);
+      if (first[i]) begin
+        result.offset = result.offset | 4'(i + 10);
       end
     end
     for (int i = 0; i < 6; i++) begin
-      if (hunt_first[i]) begin
-        hunt_mfas = hunt_mfas | ~window[247 - 8*(i + 16) -: 8];
+      if (first[i]) begin
+        result.mfas = result.mfas | ~bytes[247 - 8*(i + 16) -: 8];
       end
     end
+    return result;
+  endfunction
+
+  // window bytes 10 to 14 are residue, which is not searched before the
+  // client has seen its first word
+  logic [15:0] hunt_hits;
+  logic [15:0] fresh_hits;
+  hunt_t       hunt_any;
+  hunt_t       hunt_fresh;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      hunt_hits[i] = fas_at[i + 10] & (ctx.residue_valid | (i >= 5));
+      fresh_hits[i] = fas_at[i + 10] & (i >= 5);
+    end
   end
+
+  assign hunt_any = search(hunt_hits, window);
+  assign hunt_fresh = search(fresh_hits, window);
 
   // frame position
   logic       at_pending;
@@ -160,6 +167,24 @@ module ocm_aligner
     end
   end
 
+  // search restart
+  // After a presync miss or an out-of-frame the search starts again with the
+  // word after the one that holds the last FAS byte. For a frame that starts
+  // at received bytes 1 to 10 that word is the current one (the FAS lies in
+  // the residue), so it is searched at once without the residue. Otherwise
+  // the next word is searched without the residue.
+  logic fas_in_residue;
+  logic restart_search;
+  logic search_now;
+  hunt_t hunt;
+
+  assign fas_in_residue = ctx.offset < 4'd10;
+  assign restart_search = at_frame_start && !fas_ok &&
+                          (ctx.frame_state == FRAME_PRESYNC ||
+                           (ctx.frame_state == FRAME_SYNC && ctx.fas_misses == LAST_FAS_MISS));
+  assign search_now = ctx.frame_state == FRAME_HUNT || (restart_search && fas_in_residue);
+  assign hunt = ctx.frame_state == FRAME_HUNT ? hunt_any : hunt_fresh;
+
   // state machine
   always_comb begin
     ctx_next = ctx;
@@ -169,24 +194,8 @@ module ocm_aligner
     info = '0;
 
     unique case (ctx.frame_state)
-      FRAME_HUNT: begin
-        rotate = hunt_offset;
-        if (hunt_found) begin
-          ctx_next.frame_state = FRAME_PRESYNC;
-          ctx_next.offset = hunt_offset;
-          ctx_next.fas_misses = 3'd0;
-          ctx_next.row = 2'd0;
-          if (hunt_starts_here) begin
-            ctx_next.row_word = 8'd1;
-            info.tracked = 1'b1;
-            info.frame_start = 1'b1;
-            info.out_of_multiframe = 1'b1;
-            info.mfas = hunt_mfas;
-          end else begin
-            ctx_next.row_word = ROW_WORD_PENDING;
-          end
-        end
-      end
+      // searched below
+      FRAME_HUNT: ;
 
       FRAME_PRESYNC: begin
         if (at_pending) begin
@@ -199,8 +208,9 @@ module ocm_aligner
           info.frame_start = 1'b1;
           info.out_of_multiframe = 1'b1;
           info.mfas = mfas_received;
-        end else if (at_frame_start && !fas_ok) begin
+        end else if (restart_search) begin
           ctx_next.frame_state = FRAME_HUNT;
+          ctx_next.residue_valid = fas_in_residue;
         end else begin
           if (at_late_mfas) begin
             ctx_next.multiframe_lost = 1'b1;
@@ -228,8 +238,9 @@ module ocm_aligner
       end
 
       FRAME_SYNC: begin
-        if (at_frame_start && !fas_ok && ctx.fas_misses == LAST_FAS_MISS) begin
+        if (restart_search) begin
           ctx_next.frame_state = FRAME_HUNT;
+          ctx_next.residue_valid = fas_in_residue;
           ctx_next.multiframe_lost = 1'b1;
           ctx_next.mfas_misses = 3'd0;
           info.fas_error = 1'b1;
@@ -262,6 +273,30 @@ module ocm_aligner
         ctx_next.frame_state = FRAME_HUNT;
       end
     endcase
+
+    // A frame found in the word of an out-of-frame shares its word info with
+    // the out-of-frame record, which keeps its own MFAS. The found frame is
+    // not in sync, so no record reads that MFAS.
+    if (search_now) begin
+      rotate = hunt.offset;
+      if (hunt.found) begin
+        ctx_next.frame_state = FRAME_PRESYNC;
+        ctx_next.offset = hunt.offset;
+        ctx_next.fas_misses = 3'd0;
+        ctx_next.row = 2'd0;
+        if (hunt.starts_here) begin
+          ctx_next.row_word = 8'd1;
+          info.tracked = 1'b1;
+          info.frame_start = 1'b1;
+          info.out_of_multiframe = 1'b1;
+          if (!info.oof_declared) begin
+            info.mfas = hunt.mfas;
+          end
+        end else begin
+          ctx_next.row_word = ROW_WORD_PENDING;
+        end
+      end
+    end
   end
 
 endmodule
