@@ -164,13 +164,14 @@
     check_all(10'b1);
   endtask
 
-  // FEC, BIP-8 and SM fields on four clients
+  // FEC, BIP-8 and SM fields on five clients
   task automatic test_fec_sm();
     int clients[$];
     otu_source source;
 
     for (int c = 0; c < 4; c++)
       start_stream(c, 40 + 7 * c, 60 * c);
+    start_stream(9, 61, 90);
 
     // client 0: symbol errors per lane and row
     source = sources[0];
@@ -202,6 +203,15 @@
     source.plans[5].bip_flip = 8'h5A;
     source.plans[5].fec_symbols[2][2] = 1;
 
+    // client 9: BIP-8 errors in frames whose neighbours have none
+    source = sources[9];
+    source.touch(3);
+    source.plans[3].bip_flip = 8'h24;
+    source.touch(4);
+    source.plans[4].bip_flip = 8'hFF;
+    source.touch(6);
+    source.plans[6].bip_flip = 8'h10;
+
     // client 2: BEI, BIAE, BDI and IAE
     source = sources[2];
     for (int f = 2; f < 10; f++)
@@ -232,13 +242,13 @@
     source.plans[3].fec_symbols[0][3] = 1;
     source.plans[3].fec_symbols[2][11] = 2;
 
-    write_enable(10'b1111);
-    clients = '{0, 1, 2, 3};
+    write_enable(10'b1000001111);
+    clients = '{0, 1, 2, 3, 9};
     set_traffic(clients, 1, 1);
-    while (sources[2].frame_number < 11 || sources[0].frame_number < 11)
+    while (sources[2].frame_number < 11 || sources[0].frame_number < 11 || sources[9].frame_number < 9)
       wait_core(100);
     stop_traffic();
-    check_all(10'b1111);
+    check_all(10'b1000001111);
   endtask
 
   // FAS loss and recovery at each byte offset, presync failure and multiframe loss
@@ -339,6 +349,11 @@
     // is not complete and acceptance moves one multiframe later.
     source.touch(150);
     source.plans[150].mfas_glitch = 1;
+
+    // BDI and IAE from frame 100 on, so the acceptance record also counts toward both
+    source.touch(100);
+    source.plans[100].set_status = 1;
+    source.plans[100].status_byte = 8'h0C;
     write_enable(10'b10000);
     clients.push_back(4);
     set_traffic(clients, 1, 1);
@@ -354,6 +369,27 @@
     check_status();
     check_counters(10'b10000);
     check_tti(4);
+
+    // client 9: a first complete multiframe, then one with a new trace
+    start_stream(9, 140, 63);
+    source = sources[9];
+    source.touch(65);
+    source.plans[65].new_tti = 1;
+    for (int i = 0; i < TTI_BYTES; i++)
+      source.plans[65].tti[i] = byte'(8'h61 + (i * 7) % 26);
+    write_enable(10'b1000010000);
+    clients = '{9};
+    set_traffic(clients, 1, 1);
+    while (sources[9].frame_number < 131)
+      wait_core(100);
+    stop_traffic();
+    drain();
+    if (monitors[9].accepts != 0 || live[9][CNT_TTI_UNSTABLE] != 1)
+      fail($sformatf("client 9: expected no acceptance and one unstable multiframe, saw %0d and %0d",
+                     monitors[9].accepts, live[9][CNT_TTI_UNSTABLE]));
+    check_status();
+    check_counters(10'b1000010000);
+    check_tti(9);
   endtask
 
   // a core reset on its own while traffic runs, with a CLIENT_ENABLE write at a chosen distance from its start
@@ -607,6 +643,7 @@
   // every region holds a backlog, then every word goes to client 0
   task automatic test_overflow();
     int clients[$];
+    int others[$];
     int top_up[$];
     logic [31:0] drops;
     longint offered_before;
@@ -675,6 +712,27 @@
     end while (pending && waited < 40000);
     if (pending)
       fail("a client sent no record after the overflow");
+    stop_traffic();
+    check_all(ALL_CLIENTS);
+
+    // After each restart client 1 gets exactly the 48 words of its region, so none may be dropped. The other
+    // clients run at the full rate and get a few more words each, last to first, just before it. Only a few tries
+    // leave client 1 undrained long enough to come near a full region, so the tries vary the top-up and the start.
+    others = clients;
+    others.delete(1);
+    set_traffic(others, 1, 1);
+    wait_core(3000);
+    for (int t = 0; t < 48; t++) begin
+      write_enable(10'b1111111101);
+      start_stream(1, 5 + 300 * t, 11 * t);
+      write_enable(ALL_CLIENTS);
+      wait_core(t % 16);
+      for (int i = others.size() - 1; i >= 0; i--)
+        send_words(others[i], 8 + t % 4);
+      send_words(1, 48);
+      wait_script();
+      wait_core(1000);
+    end
     stop_traffic();
     check_all(ALL_CLIENTS);
   endtask
