@@ -7,13 +7,16 @@ CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 COMMON := flow/settings.tcl flow/open.tcl
 export BUILD
 
-.PHONY: synth floorplan place cts route reports picture ci-flow check-floorplan check-floorplan-fails clean-flow
+.PHONY: synth floorplan place cts route final gds views reports picture ci-flow check-floorplan check-floorplan-fails clean-flow
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_3_pdn.odb
 place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_2_shift.odb
-route: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_3_route.odb
+final: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
+views: $(BUILD)/views/.done
 
 # run-time copies of the kit's Liberty: unpacked, and one SRAM view named for each corner
 LIB := build/flow/lib
@@ -38,32 +41,62 @@ $(BUILD)/1_synth.v: $(LIB)/.done flow/synth.tcl flow/settings.tcl $(DESIGN_FILES
 	DESIGN_FILES="$(DESIGN_FILES)" WORK_SETS=$(WORK_SETS) TMPDIR=/tmp/pitangor_flow \
 	  yosys -c flow/synth.tcl > $(BUILD)/logs/1_synth.log 2>&1
 
-$(BUILD)/2_1_scan.odb: $(BUILD)/1_synth.v flow/scan_swap.tcl $(COMMON)
+$(BUILD)/2_1_scan.odb: $(BUILD)/1_synth.v flow/scan_swap.tcl $(COMMON) $(CONSTRAINTS)
 	$(OPENROAD) flow/scan_swap.tcl > $(BUILD)/logs/2_1_scan.log 2>&1
 
-$(BUILD)/2_2_floorplan.odb: $(BUILD)/2_1_scan.odb flow/floorplan.tcl $(COMMON)
+$(BUILD)/2_2_floorplan.odb: $(BUILD)/2_1_scan.odb flow/floorplan.tcl $(COMMON) $(CONSTRAINTS)
 	$(OPENROAD) flow/floorplan.tcl > $(BUILD)/logs/2_2_floorplan.log 2>&1
 
-$(BUILD)/2_3_pdn.odb: $(BUILD)/2_2_floorplan.odb flow/pdn.tcl $(COMMON)
+$(BUILD)/2_3_pdn.odb: $(BUILD)/2_2_floorplan.odb flow/pdn.tcl $(COMMON) $(CONSTRAINTS)
 	$(OPENROAD) flow/pdn.tcl > $(BUILD)/logs/2_3_pdn.log 2>&1
 
 $(BUILD)/3_1_gpl.odb: $(BUILD)/2_3_pdn.odb flow/global_place.tcl $(COMMON) $(CONSTRAINTS)
 	$(OPENROAD) flow/global_place.tcl > $(BUILD)/logs/3_1_gpl.log 2>&1
 
-$(BUILD)/3_2_scan.odb: $(BUILD)/3_1_gpl.odb flow/scan_stitch.tcl $(COMMON)
+$(BUILD)/3_2_scan.odb: $(BUILD)/3_1_gpl.odb flow/scan_stitch.tcl $(COMMON) $(CONSTRAINTS)
 	$(OPENROAD) flow/scan_stitch.tcl > $(BUILD)/logs/3_2_scan.log 2>&1
 
-$(BUILD)/3_place.odb: $(BUILD)/3_2_scan.odb flow/place.tcl $(COMMON)
+$(BUILD)/3_place.odb: $(BUILD)/3_2_scan.odb flow/place.tcl $(COMMON) $(CONSTRAINTS)
 	$(OPENROAD) flow/place.tcl > $(BUILD)/logs/3_place.log 2>&1
 
-$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl $(COMMON)
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl $(COMMON) $(CONSTRAINTS)
 	$(OPENROAD) flow/cts.tcl > $(BUILD)/logs/4_cts.log 2>&1
 
-$(BUILD)/4_2_shift.odb: $(BUILD)/4_cts.odb flow/cts_shift.tcl $(COMMON)
+$(BUILD)/4_2_shift.odb: $(BUILD)/4_cts.odb flow/cts_shift.tcl $(COMMON) $(CONSTRAINTS)
 	$(OPENROAD) flow/cts_shift.tcl > $(BUILD)/logs/4_2_shift.log 2>&1
 
-$(BUILD)/5_1_grt.odb: $(BUILD)/4_2_shift.odb flow/route.tcl $(COMMON)
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_2_shift.odb flow/route.tcl $(COMMON) $(CONSTRAINTS)
 	$(OPENROAD) flow/route.tcl > $(BUILD)/logs/5_1_grt.log 2>&1
+
+$(BUILD)/5_2_grt_shift.odb: $(BUILD)/5_1_grt.odb flow/route_shift.tcl $(COMMON) $(CONSTRAINTS)
+	$(OPENROAD) flow/route_shift.tcl > $(BUILD)/logs/5_2_grt_shift.log 2>&1
+
+$(BUILD)/5_3_route.odb: $(BUILD)/5_2_grt_shift.odb flow/detail_route.tcl $(COMMON) $(CONSTRAINTS)
+	$(OPENROAD) flow/detail_route.tcl > $(BUILD)/logs/5_3_route.log 2>&1
+
+$(BUILD)/6_final.odb: $(BUILD)/5_3_route.odb flow/final.tcl $(COMMON) $(CONSTRAINTS)
+	$(OPENROAD) flow/final.tcl > $(BUILD)/logs/6_final.log 2>&1
+
+# GDS: the DEF streamed by KLayout with the kit's cell layouts merged in. The fakeram macros have
+# no layout in the kit and stay empty cells.
+KIT_LEFS := $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,fakeregfile_128x64 fakeram7_64x256 fakeram7_256x32,$(PLATFORM)/lef/$(macro).lef)
+KIT_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+	cp $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(BUILD)/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	  --output $(BUILD)/klayout.lyt --lef-files $(BUILD)/klayout_tech.lef $(KIT_LEFS) --reference-dir $(BUILD)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=pitangor_ocm -rd in_def=$(BUILD)/6_final.def \
+	  -rd in_files="$(KIT_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/6_gds.log 2>&1
+
+# hand-off views: parasitics and a timing model for each corner, each in a session of its own
+$(BUILD)/views/.done: $(BUILD)/6_final.odb flow/views.tcl $(COMMON)
+	for corner in ss tt ff; do \
+	  CORNER=$$corner $(OPENROAD) flow/views.tcl > $(BUILD)/logs/views_$$corner.log 2>&1 || exit 1; \
+	done
+	touch $@
 
 STAGE ?= 3_place
 
@@ -150,6 +183,6 @@ ci: ci-function ci-flow ci-early four-state four-state-fails
 # the whole design from a clean build, then the sign-off command and the own checks
 signoff:
 	$(MAKE) clean-flow
-	$(MAKE) $(FINAL_DB)
+	$(MAKE) $(FINAL_DB) gds views
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
-	$(MAKE) -k own-checks
+	$(MAKE) -k own-checks scan-shift-fails targets-fails

@@ -8,9 +8,104 @@ set_dont_use $dont_use
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on M5 and up, at 19.
 set_wire_rc -clock -layer M5
 
-# SRAM clock pins leave the tree builder, which would give them a macro tree of their own. Each is
-# hung afterwards on the leaf of the nearest register that shares its clock net.
 set block [ord::get_db_block]
+
+# root drivers
+# Each root mux sits at its clock pin on the die edge, and its AO22 cannot drive the wire to the middle of
+# its tree, nor sharpen the edge for a strong buffer. A small and a strong buffer beside it take that load.
+set predriver_master [[ord::get_db] findMaster $clock_delay_buffer]
+set root_master [[ord::get_db] findMaster $clock_root_driver]
+foreach root {core dmx xc fab} {
+  set mux [$block findInst u_clkmux_${root}.u_mux]
+  lassign [$mux getLocation] x y
+  set net [[$mux findITerm Y] getNet]
+  set mux_net [odb::dbNet_create $block clk_${root}_mux]
+  set feed [odb::dbNet_create $block clk_${root}_root]
+  set predriver [odb::dbInst_create $block $predriver_master clk_${root}_root_predriver]
+  set driver [odb::dbInst_create $block $root_master clk_${root}_root_driver]
+  [$mux findITerm Y] disconnect
+  [$mux findITerm Y] connect $mux_net
+  [$predriver findITerm A] connect $mux_net
+  [$predriver findITerm Y] connect $feed
+  [$driver findITerm A] connect $feed
+  [$driver findITerm Y] connect $net
+  foreach inst [list $predriver $driver] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# clock gate cloning
+# Yosys gives one gate to each enable, and a syndrome gate clocks 512 registers spread over most of the
+# die, so its own tree is as deep as the main one and the two add up. Each large gate is cloned, one copy
+# for each group of nearby registers, so that gating happens next to the leaves and every branch shares
+# the main tree.
+proc split_sinks {sinks limit span} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] == 1 || ([llength $sinks] <= $limit && max($width, $height) <= $span)} {
+    return [list $sinks]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_sinks [lrange $sorted $half end] $limit $span]]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set clones 0
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach term [$gated getITerms] {
+    if {[$term isInputSignal]} {
+      lassign [[$term getInst] getLocation] x y
+      lappend sinks [list $term $x $y]
+    }
+  }
+  $gate swapMaster [[ord::get_db] findMaster $gate_master]
+  set groups [split_sinks $sinks $gate_clone_group [expr {round($gate_clone_span_um * [$block getDbUnitsPerMicron])}]]
+  if {[llength $groups] == 1} {
+    continue
+  }
+  set index 0
+  foreach group $groups {
+    if {$index == 0} {
+      set copy $gate
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone_$index]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block [$gated getName]_clone_$index]
+      [$copy findITerm GCLK] connect $net
+      foreach sink $group {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $net
+      }
+      incr clones
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "clock gates: [llength $gates], clones added $clones"
+detailed_placement -max_displacement {2000 400}
+estimate_parasitics -placement
+repair_design
+
+# SRAM clock pins leave the tree builder, which would give them a macro tree of their own. Each one is
+# noted with the register nearest to it on its clock net, and gets its own buffer after the tree.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -33,35 +128,94 @@ foreach inst [$block getInsts] {
       set distance [expr {abs($owner_x - $x) + abs($owner_y - $y)}]
       if {$distance < $best} {
         set best $distance
-        set partner [$other getInst]
+        set partner $owner
       }
     }
-    lappend sram_clocks [list $term $net $partner]
+    if {$partner eq ""} {
+      error "no register beside [$inst getName]/[[$term getMTerm] getName] on its clock net"
+    }
+    lappend sram_clocks [list $term $partner]
     $term disconnect
   }
 }
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -balance_levels \
-  -apply_ndr none
+# The tree is built from the four root nets only, so every clock gate is a sink of the main tree and
+# drives its own small group without a tree of its own.
+clock_tree_synthesis -clk_nets {clk_core clk_dmx clk_xc clk_fab} -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -apply_ndr none
 
-# the leaf buffer that takes the heavy SRAM clock pins is upsized to keep their latency near the registers
-set strong [[ord::get_db] findMaster $clock_root_buffer]
-foreach entry $sram_clocks {
-  lassign $entry term net partner
-  if {$partner ne ""} {
-    set net [[$partner findITerm CLK] getNet]
-  }
-  $term connect $net
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal] && [string match BUF* [[[$other getInst] getMaster] getName]]} {
-      [$other getInst] swapMaster $strong
-    }
-  }
+# The tree builder moves each root driver to the middle of its tree. It goes back beside its mux, so
+# that the strong buffer and not the mux drives the trunk.
+foreach root {core dmx xc fab} {
+  lassign [[$block findInst u_clkmux_${root}.u_mux] getLocation] x y
+  [$block findInst clk_${root}_root_predriver] setLocation $x $y
+  [$block findInst clk_${root}_root_driver] setLocation $x $y
 }
 
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+estimate_parasitics -placement
+
+proc sta_pin {term} {
+  return [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+}
+
+# SRAM clock buffers
+# Each SRAM clock pin gets a buffer beside it, fed from the branch of its partner register's tree whose
+# arrival lets the pin lead the register by the set margin. An SRAM clocked early needs less hold delay at
+# its inputs, which all come from registers, and its read data has time to spare. A pin still late after
+# the first pass is moved one branch up.
+proc tree_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal] && [string match BUF* [[[$term getInst] getMaster] getName]]} {
+      return [$term getInst]
+    }
+  }
+  return ""
+}
+
+set sram_master [[ord::get_db] findMaster $sram_clock_buffer]
+set sram_buffers {}
+foreach entry $sram_clocks {
+  lassign $entry term partner
+  set register_arrival [get_property [sta_pin [$partner findITerm CLK]] arrival_max_rise]
+  set target [expr {$register_arrival - $sram_clock_lead_ps - $sram_buffer_delay_ps}]
+  set source [[$partner findITerm CLK] getNet]
+  for {set driver [tree_driver $source]} {$driver ne ""} {set driver [tree_driver $source]} {
+    set source [[$driver findITerm A] getNet]
+    if {[get_property [sta_pin [$driver findITerm A]] arrival_max_rise] <= $target} {
+      break
+    }
+  }
+  set macro [$term getInst]
+  set name [$macro getName]_[[$term getMTerm] getName]
+  set buffer [odb::dbInst_create $block $sram_master ${name}_buffer]
+  set net [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  $term connect $net
+  lassign [$term getAvgXY] found x y
+  $buffer setLocation [expr {$x - 2000}] $y
+  $buffer setPlacementStatus PLACED
+  lappend sram_buffers [list $buffer $term $register_arrival]
+}
+estimate_parasitics -placement
+
+set sram_report {}
+foreach entry $sram_buffers {
+  lassign $entry buffer term register_arrival
+  set pin [sta_pin $term]
+  set source [[$buffer findITerm A] getNet]
+  set driver [tree_driver $source]
+  if {[get_property $pin arrival_max_rise] > $register_arrival - $sram_clock_lead_ps + $sram_lead_tolerance_ps \
+      && $driver ne ""} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  }
+  lappend sram_report [list [get_full_name $pin] $register_arrival]
+}
+detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
 
 proc mean_latency {clock} {
@@ -123,28 +277,43 @@ proc mux_term {root pin} {
 # ingress crossing is timed between balanced trees. The scan_clk feed of the fab_clk mux is delayed ahead
 # of the mux by the same measure, so that the AHB handshake holds in shift. The xc_clk tree is left early
 # in shift, because its chains are its own and a late tree fails hold at the xc_in ports there.
+# The first stage of a chain at the mux output also sharpens the edge into the root buffers, so the
+# delay of one stage is taken from the second.
 set core_mean [mean_latency core_clk]
-set stage_delay 20.0
-for {set round 0} {$round < 6} {incr round} {
-  set before [mean_latency dmx_clk]
-  set gap [expr {$core_mean - $before}]
-  if {$gap < $stage_delay / 2} {
-    break
-  }
-  set count [expr {max(1, round($gap / $stage_delay / 2))}]
-  insert_chain [mux_term dmx Y] $count dmx_balance
+set stage_delay 0.0
+if {$core_mean - [mean_latency dmx_clk] > 10.0} {
+  insert_chain [mux_term dmx Y] 1 dmx_balance
   estimate_parasitics -placement
-  set stage_delay [expr {([mean_latency dmx_clk] - $before) / $count}]
+  set one_stage [mean_latency dmx_clk]
+  insert_chain [mux_term dmx Y] 1 dmx_balance
+  estimate_parasitics -placement
+  set stage_delay [expr {[mean_latency dmx_clk] - $one_stage}]
+  puts [format "dmx balance: core %.1f ps, dmx %.1f ps after one stage, one more stage %.1f ps" \
+    $core_mean $one_stage $stage_delay]
+  if {$stage_delay < 5.0} {
+    error "a balance stage adds only $stage_delay ps"
+  }
+  set count [expr {round(($core_mean - $one_stage) / $stage_delay) - 1}]
+  if {$count > 0} {
+    insert_chain [mux_term dmx Y] $count dmx_balance
+  }
 }
-set count [expr {round(($core_mean - [mean_latency fab_clk]) / $stage_delay)}]
-if {$count > 0} {
-  insert_chain [mux_term fab B1] $count fab_scan_balance
+if {$stage_delay > 0} {
+  set count [expr {round(($core_mean - [mean_latency fab_clk]) / $stage_delay)}]
+  if {$count > 0} {
+    insert_chain [mux_term fab B1] $count fab_scan_balance
+  }
 }
 estimate_parasitics -placement
 set balance [open $build/reports/4_cts_balance.txt w]
 puts $balance [format "buffer stage %.1f ps" $stage_delay]
 foreach clock {core_clk dmx_clk xc_clk fab_clk} {
   puts $balance [format "%-8s mean register latency %.1f ps" $clock [mean_latency $clock]]
+}
+foreach entry $sram_report {
+  lassign $entry pin register_arrival
+  puts $balance [format "%-45s %.1f ps, partner register %.1f ps" $pin \
+    [get_property [get_pins $pin] arrival_max_rise] $register_arrival]
 }
 close $balance
 report_clock_skew > $build/reports/4_cts_skew_before_repair.txt

@@ -45,12 +45,22 @@ set hold_margin_ps 0
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_root_driver BUFx24_ASAP7_75t_L
+set gate_master ICGx4_ASAP7_75t_L
+set gate_clone_group 24
+set gate_clone_span_um 30
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_lead_ps 30
+set sram_buffer_delay_ps 20
+set sram_lead_tolerance_ps 10
 
 # routing
 set min_routing_layer M2
 set max_routing_layer M7
 set clock_routing_layers {M4 M7}
-set route_adjustment 0.25
+set route_adjustment 0.15
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
 
 # scan
 set scan_chains 16

@@ -74,3 +74,11 @@ Figures that rest on the typical-only SRAM views are estimates.
      - 20
      - not routed
      - not measured
+   * - r07_clock_tree_rework
+     - 4_2_shift
+     - 2.8
+     - -76.8
+     - -3.5
+     - not routed
+     - not routed
+     - 9,865

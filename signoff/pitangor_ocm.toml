@@ -2,6 +2,9 @@ include = "signoff/pitangor_ocm.limits.toml"
 design = "design.json"
 patience = 4
 
+# core_clk and dmx_clk come from one PLL, dmx_clk divided by two with rising edges aligned
+related_clocks = [["core_clk", "dmx_clk"]]
+
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/6_final.odb"
@@ -37,3 +40,53 @@ reason = "the flow swaps plain flops for scan flops and stitches the 16 chains a
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock root to another"
+
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_rst_core.release_n"]
+modes = ["func"]
+reason = "asynchronous reset port, asserted at once and released through two flops in core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["dmx_rst_n"]
+to = ["u_rst_dmx.release_n"]
+modes = ["func"]
+reason = "asynchronous reset port, asserted at once and released through two flops in dmx_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["xc_rst_n"]
+to = ["u_rst_xc.release_n"]
+modes = ["func"]
+reason = "asynchronous reset port, asserted at once and released through two flops in xc_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_rst_fab.release_n"]
+modes = ["func"]
+reason = "asynchronous reset port, asserted at once and released through two flops in fab_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pm_tick"]
+to = ["u_counters.u_pm_sync.meta"]
+reason = "the once-a-second level from outside, synchronized in core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_fab.req", "u_ahb_core.ack"]
+reason = "request and acknowledge of the four-phase AHB handshake between fab_clk and core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_fab.req_addr", "u_ahb_fab.req_wdata", "u_ahb_fab.req_size", "u_ahb_fab.req_write"]
+reason = "transfer fields held from the request until the acknowledge, taken in core_clk when the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_core.ack_rdata", "u_ahb_core.ack_error"]
+reason = "response held from the acknowledge until the request falls, taken in fab_clk when the synchronized acknowledge rises"

@@ -1,0 +1,22 @@
+source flow/open.tcl
+read_db $build/5_1_grt.odb
+set ::clock_tree_built 1
+read_sdc constraints/shift.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $clock_routing_layers -]
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+set_dont_use $dont_use
+
+# shift hold on the routed estimate, in a session of its own as after the clock tree
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin_ps
+detailed_placement -max_displacement {2000 400}
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build/reports/5_2_congestion.rpt -allow_congestion
+
+estimate_parasitics -global_routing
+report_worst_slack -min -digits 1
+
+write_db $build/5_2_grt_shift.odb

@@ -1,0 +1,38 @@
+source flow/settings.tcl
+set_thread_count $threads
+
+# one corner a session, because with several loaded the fast view takes slow delays
+set corner $::env(CORNER)
+set tag [string toupper $corner]
+suppress_message STA 1111
+suppress_message STA 1212
+suppress_message STA 1140
+define_corners $corner
+foreach lib [glob $lib_dir/*VT_${tag}_*.lib] {
+  read_liberty $lib
+}
+foreach macro $macros {
+  read_liberty $lib_dir/${macro}_$corner.lib
+}
+read_db $build/6_final.odb
+set views $build/views
+file mkdir $views
+
+# The port driver of the limits is left out of the views, since write_timing_model would add it to
+# every arc and the top level models its own drivers.
+rename set_driving_cell set_driving_cell_kept
+proc set_driving_cell {args} {}
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+rename set_driving_cell ""
+rename set_driving_cell_kept set_driving_cell
+
+source $platform/setRC.tcl
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views/${design}_$corner.spef
+write_timing_model -corner $corner -library_name ${design}_$corner $views/${design}_$corner.lib
+if {$corner eq "tt"} {
+  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  write_verilog $views/$design.v
+  write_sdc -no_timestamp $views/${design}_func.sdc
+}
