@@ -20,15 +20,19 @@ test=workload       ten OTU2 clients at two words per dmx_clk cycle, throughput
                     and event latency figures
 test=otu4           one OTU4 client through three multiframes, TTI acceptance,
                     a read straddling the copy
-test=fec_sm         FEC errors per lane and row up to 64, BIP-8, BEI/BIAE, BDI,
-                    IAE
+test=fec_sm         FEC errors per lane and row up to 64, BIP-8 errors on two
+                    clients, BEI/BIAE, BDI, IAE
 test=alignment      FAS loss and recovery at all 16 byte offsets, presync miss,
                     MFAS jumps
 test=tti            trace changes, unstable multiframes, acceptance after three
+                    in frames with BDI and IAE set, a second client up to its
+                    first unstable multiframe
 test=resets         each reset alone in traffic, accesses right after each
                     release, a long core reset with an AHB write waiting
 test=ahb            unmapped, read-only, wrong size and misaligned accesses
-test=overflow       overflow of one region while nine clients hold backlogs
+test=overflow       overflow of one region while nine clients hold backlogs,
+                    then 48 restarts of another client, each followed by exactly
+                    the 48 words of its region
 test=swap           next client held by a set, short bursts, re-enable in a
                     set, OTU2 to OTU4 changes
 test=line_rate      ten OTU2 clients at 10.709 Gb/s each, mostly short bursts
@@ -46,18 +50,57 @@ frame's last word under any traffic.
 Known misses
 ------------
 
-test=frame_search fails. After a FAS miss the aligner decides the check on the
-word that completes the frame's first aligned word, so for a frame that starts
-at bytes 1 to 10 of a word the search restarts one word late and misses a FAS
-that begins in the next word. While it fails, the mutants check draws no
-mutant.
+The sign-off function check (lock, design, bench, mutants and coverage) on the
+current bench caught 28 of the 30 mutants drawn over all modules and 16 of the
+20 drawn in control logic. Its runs took 25.7 s of simulation and reached
+99.4% of the RTL lines and 98.8% of its branches. Six mutants survive. For each
+of them the change at the ports is either none or one that the interface
+document allows, so no better test can catch it.
 
-A diagnostic mutant run without that run caught 27 of 30 mutants and 14 of 20
-in control logic. The survivors are unanswered so far: the release edge of the
-core reset synchronizer (cycle-exact READY timing), an arbitration bit of the
-counter unit, bit 7 of one syndrome update, the discard of words offered to a
-client in the cycle of its restart, two TTI conditions, one scheduler
-condition, the reset value of the AHB request-seen-low flag, and the BIP
-capture condition. Not covered by any run: a write, rather than a read,
-caught by a fabric reset while it waits for the core domain, the exact cycle
-of READY, and the scan mode, which the scan shift simulation covers instead.
+==========================  ====================================================
+Surviving mutant            Reason
+==========================  ====================================================
+core reset synchronizer,    The core logic leaves reset at the fourth edge after
+first stage stuck at 1      core_rst_n rises instead of the fifth, so the memory
+                            sweep and READY end one cycle early. The interface
+                            document gives the edges inside the core domain but
+                            no latency from the AHB, demapper or pm_tick ports
+                            into it, and fab_clk and pm_tick are asynchronous.
+                            The first transfer that gets OKAY after a core reset
+                            can therefore be bounded only to a few core cycles.
+AHB core side, reset value  A request that reaches the core domain in the first
+of the seen-low flag        cycle of READY is accepted instead of refused. That
+inverted                    request was raised one synchronizer delay earlier,
+                            and the interface document does not place the
+                            crossing against READY to one core cycle either.
+overflow drop counted for   A word for a full region that reaches the queue in
+a discarded word            the cycle of its client's restart is counted in
+                            OVERFLOW_DROPS. It was offered during the AHB write
+                            that causes the restart. The interface document
+                            states the outcome only for words offered before the
+                            write and after its response, and the same count
+                            results when the restart takes effect one cycle
+                            later, which it allows.
+syndrome update, bit 7      In every word 0x80 is added to syndrome 14 of lane 5
+inverted                    together with the received byte. Over the 255 words
+                            of a row the added terms sum to 0x80 times the sum
+                            of alpha^(14k) for k = 0 to 254, which is zero
+                            because alpha^(14 x 255) = 1. Only rows received
+                            whole from their first word are checked, so no
+                            errored-lane count changes.
+scheduler, cur_live         A burst granted with a load always gets the set that
+inverted in next_wants      the current burst does not use, and the current set
+                            changes only when that burst is promoted. The two
+                            sets differ whenever the term is read, so the term
+                            is true with or without the inversion.
+TTI unit, write_back stuck  The check flag of a received-memory read is set only
+at 1 in wb_hit of client 2  for TTI byte reads and moves down the read pipeline
+                            with the operation, so write_back is always true
+                            where the check flag is.
+==========================  ====================================================
+
+The last three change nothing at any port, but the proof of the sign-off
+command does not finish within its time limit. Not covered by any run: a
+write, rather than a read, caught by a fabric reset while it waits for the core
+domain, the exact cycle of READY, and the scan mode, which the scan shift
+simulation covers instead.

@@ -203,7 +203,7 @@
     source.plans[5].bip_flip = 8'h5A;
     source.plans[5].fec_symbols[2][2] = 1;
 
-    // client 9: BIP-8 errors in frames whose neighbours have none
+    // client 9: BIP-8 errors
     source = sources[9];
     source.touch(3);
     source.plans[3].bip_flip = 8'h24;
