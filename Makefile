@@ -7,7 +7,7 @@ CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 COMMON := flow/settings.tcl flow/open.tcl
 export BUILD
 
-.PHONY: synth floorplan place cts route final gds views reports picture ci-flow check-floorplan check-floorplan-fails clean-flow
+.PHONY: synth floorplan place cts route final gds views reports picture picture-final ci-flow check-floorplan check-floorplan-fails clean-flow
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_3_pdn.odb
@@ -109,6 +109,10 @@ picture: $(BUILD)/3_place.odb flow/picture.tcl flow/picture.py
 	$(OPENROAD) flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/reports/3_place_boxes.txt runs/pitangor_ocm_placed.png
 
+picture-final: $(BUILD)/6_final.odb flow/picture.tcl flow/picture.py
+	STAGE=6_final $(OPENROAD) flow/picture.tcl > $(BUILD)/logs/picture_final.log 2>&1
+	$(PYTHON_EXE) flow/picture.py $(BUILD)/reports/6_final_boxes.txt runs/pitangor_ocm_final.png
+
 CHECK_INPUTS = CHECK_FLOORPLAN=$(BUILD)/2_2_floorplan.odb CHECK_PLACED=$(BUILD)/3_2_scan.odb CHECK_CHAINS=$(BUILD)/reports/chains.txt
 
 check-floorplan: $(BUILD)/3_2_scan.odb scripts/check_floorplan.tcl
@@ -139,7 +143,7 @@ CONFIG := signoff/pitangor_ocm.toml
 .PHONY: ci ci-function ci-early four-state four-state-fails scan-shift scan-shift-fails targets targets-fails own-checks signoff
 
 ci-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/ci/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out build/ci/function
 
 ci-early: $(BUILD)/3_2_scan.odb
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/3_2_scan.odb -j $(SIGNOFF_JOBS) --out build/ci/early

@@ -100,7 +100,10 @@ at 1 in wb_hit of client 2  for TTI byte reads and moves down the read pipeline
 ==========================  ====================================================
 
 The last three change nothing at any port, but the proof of the sign-off
-command does not finish within its time limit. Not covered by any run: a
+command does not finish within its time limit. The check that catches a wrong
+fill count after a restart (test=overflow) depends on scheduler timing. Only
+about 3 of its 48 restarts let the region fill beyond 44 words, so a change of
+the scheduler's timing can leave that check without reach. Not covered by any run: a
 write, rather than a read, caught by a fabric reset while it waits for the core
 domain, the exact cycle of READY, and the scan mode, which the scan shift
 simulation covers instead.

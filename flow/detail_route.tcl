@@ -6,14 +6,12 @@ source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $clock_routing_layers -]
 
 detailed_route -output_drc $build/reports/5_3_route_drc.rpt -output_maze $build/logs/5_3_maze.log \
-  -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
   -droute_end_iter 64 -verbose 1
 
 # antenna repair reruns the router on the nets it touched
 if {[check_antennas -report_file $build/reports/5_3_antennas.txt] > 0} {
   repair_antennas
   detailed_route -output_drc $build/reports/5_3_route_drc.rpt -output_maze $build/logs/5_3_maze.log \
-    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
     -droute_end_iter 64 -verbose 1
   check_antennas -report_file $build/reports/5_3_antennas.txt
 }

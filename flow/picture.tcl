@@ -1,9 +1,10 @@
 source flow/settings.tcl
-read_db $build/3_place.odb
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_place"}]
+read_db $build/$stage.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set boxes [open $build/reports/3_place_boxes.txt w]
+set boxes [open $build/reports/${stage}_boxes.txt w]
 proc put_box {kind box} {
   global boxes
   puts $boxes "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
@@ -17,6 +18,8 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock]} {
     set kind macro
+  } elseif {[string match FILLER* $master] || [string match DECAP* $master]} {
+    continue
   } elseif {[string match TAPCELL* $master]} {
     set kind tap
   } elseif {[string match SDFH* $master] || [string match DLL* $master]} {

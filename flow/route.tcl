@@ -8,15 +8,16 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $c
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 set_dont_use $dont_use
 
-global_route -congestion_report_file $build/reports/5_1_congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
+# repairs between the start and end of an incremental route get their new nets routed
+global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_final.rpt -allow_congestion
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_final.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1

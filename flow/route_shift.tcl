@@ -8,13 +8,15 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $c
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 set_dont_use $dont_use
 
-# shift hold on the routed estimate, in a session of its own as after the clock tree
-global_route -start_incremental
+# Shift hold is repaired on the routed estimate, in a session of its own as after the clock tree. The
+# database keeps no router state, so the design is routed again before and after, which takes under a
+# minute.
+global_route
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $build/reports/5_2_congestion.rpt -allow_congestion
+global_route -congestion_report_file $build/reports/5_2_congestion.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -min -digits 1

@@ -30,7 +30,10 @@ rename set_driving_cell_kept set_driving_cell
 source $platform/setRC.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/${design}_$corner.spef
-write_timing_model -corner $corner -library_name ${design}_$corner $views/${design}_$corner.lib
+if {![file exists $views/${design}_$corner.spef]} {
+  error "no parasitics written for corner $corner"
+}
+write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 if {$corner eq "tt"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   write_verilog $views/$design.v
