@@ -19,11 +19,6 @@ set_input_delay {*}[at_mean_arrival scan_clk] -min 0 $timed_inputs
 set_output_delay {*}[at_mean_arrival scan_clk] -max 4000 [all_outputs]
 set_output_delay {*}[at_mean_arrival scan_clk] -min 0 [all_outputs]
 
-# In shift every scan flop takes SI, because scan_en is held at 1, so the functional inputs reach only D
-# pins that the scan mux has deselected. Their hold is not repaired in this mode, since buffers on those
-# inputs would spend the func budget of the same paths.
-set_false_path -hold -from [get_ports {dmx_valid* dmx_client* dmx_data* xc_in* ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
-
 # asynchronous inputs
 set_input_delay 0 -clock scan_clk [get_ports {core_rst_n dmx_rst_n xc_rst_n fab_rst_n pm_tick}]
 

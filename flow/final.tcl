@@ -1,11 +1,18 @@
 source flow/open.tcl
-read_db $build/5_3_route.odb
+read_db $build/5_5_eco_shift.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
-# routed nets must be complete before the database is handed off
-set open_nets [detailed_route_num_open_nets]
-puts "open nets $open_nets"
+# every signal net with a load must have its wires before the database is handed off
+set unrouted {}
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "[llength $unrouted] nets without wires: [lrange $unrouted 0 9]"
+}
 check_placement -verbose
 
 write_db $build/6_final.odb

@@ -37,9 +37,18 @@ from the branch of its partner's tree that lets it lead the register by 30 ps. T
 now takes its stage delay from the second stage, because the first one sharpens the edge into the root
 buffers and made the chain shorter (one stage read -24 ps, and the loop added 48 stages).
 
-In shift, the hold of the functional inputs is false (``constraints/shift.sdc``), because every scan
-flop takes SI there. Shift hold repair had put 2,876 buffers in front of the xc_in entry flops, which cost
-87 ps of func setup on xc_clk.
+In shift, the hold of the functional inputs was made false (``constraints/shift.sdc``), because every
+scan flop takes SI there. Shift hold repair had put 2,876 buffers in front of the xc_in entry flops, which
+cost 87 ps of func setup on xc_clk. The early sign-off check then failed on it:
+
+.. code-block:: text
+
+   FAIL  constrained  18 of 19 items passed, 407 s
+           fail port_hold: 824 ports are timed against a clock for setup, with hold cut
+
+A clocked port keeps its hold check, so the exception was taken out again after this run. The cause of
+the xc_in hold lies in the shift tree instead (see below), and the routed database gets its shift hold
+from the ECO stage.
 
 Results
 -------
@@ -68,5 +77,7 @@ Insertion on core_clk and dmx_clk is above 350 ps and core_clk skew above 80 ps.
 was 331 ps in the tree without the BUFx4 ahead of the root buffer, and 353 ps with it, so the builder's own
 levels (eight below the root buffer) now set the insertion. Some SRAM clock pins lead their partner by
 80 ps and others trail it by 20, because the branch is chosen from arrivals before the SRAM buffers are
-placed. Shift skew across the four roots was 262.2 ps and TT shift hold -7.9 ps before the shift
-constraint fix, and were not measured after it.
+placed. Shift skew across the four roots was 262.2 ps and TT shift hold -7.9 ps. In shift the scan_clk
+feed of the fab_clk mux arrives at 424 ps through its balance chain, which was sized against the func
+latency of core_clk and not against the shift arrivals, so the fab_clk registers clock at 560 ps against
+449 to 478 ps for the other roots. The chain must be sized in the shift session from shift arrivals.
