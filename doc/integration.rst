@@ -58,3 +58,27 @@ The block's supply pins are on M8 and M9 straps. The static IR drop limit of 3%
 on each rail is the block's share, and the chip-level drop adds to it. The SRAM
 power estimates used for the drop analysis are 3 mW for each 128x64, 6 mW for
 each 64x256 and 1 mW for each 256x32 macro.
+
+Views
+-----
+
+``make gds views`` writes the hand-off views from the final database into
+build/flow and build/flow/views:
+
+=========================  ===================================================
+View                       Content
+=========================  ===================================================
+6_final.gds                layout, with the SRAM macros as empty cells
+pitangor_ocm.lef           abstract with pins, blockages and obstructions
+pitangor_ocm_CORNER.lib    timing model at ss, tt and ff
+pitangor_ocm_CORNER.spef   parasitics extracted from the routed wires
+pitangor_ocm.v             netlist without fill and tap cells
+pitangor_ocm_func.sdc      func constraints as read by the timer
+=========================  ===================================================
+
+Each corner's view is written in a session with only that corner's Liberty
+loaded, because with several corners the fast view takes slow delays. The
+timing models carry no driver at the ports, since the chip level models its
+own drivers. The shift constraints are constraints/shift.sdc as they stand.
+The SRAM views are typical only, so every figure of the models that rests on
+them is an estimate.

@@ -298,17 +298,34 @@ if {$core_mean - [mean_latency dmx_clk] > 10.0} {
     insert_chain [mux_term dmx Y] $count dmx_balance
   }
 }
-if {$stage_delay > 0} {
-  set count [expr {round(($core_mean - [mean_latency fab_clk]) / $stage_delay)}]
-  if {$count > 0} {
-    insert_chain [mux_term fab B1] $count fab_scan_balance
-  }
+# In shift, scan_clk reaches each root mux on its own wire from the south edge. The scan_clk feed of the
+# fab_clk mux is delayed so that its registers clock with the core_clk registers in shift. The arrival of
+# scan_clk at each mux comes from a probe clock on the scan_clk port, which is removed afterwards.
+create_clock -name scan_probe -period 10000 [get_ports scan_clk]
+proc shift_latency {root clock} {
+  set scan_arrival [get_property [get_pins u_clkmux_${root}.u_mux/B1] arrival_max_rise]
+  set func_arrival [get_property [get_pins u_clkmux_${root}.u_mux/A1] arrival_max_rise]
+  return [expr {$scan_arrival - $func_arrival + [mean_latency $clock]}]
 }
+set fab_gap [expr {[shift_latency core core_clk] - [shift_latency fab fab_clk]}]
+puts [format "fab balance in shift: core %.1f ps, fab %.1f ps" [shift_latency core core_clk] [shift_latency fab fab_clk]]
+if {$stage_delay > 0 && $fab_gap > $stage_delay / 2} {
+  insert_chain [mux_term fab B1] [expr {round($fab_gap / $stage_delay)}] fab_scan_balance
+}
+estimate_parasitics -placement
+set shift_report {}
+foreach root {core dmx xc fab} clock {core_clk dmx_clk xc_clk fab_clk} {
+  lappend shift_report [format "%-8s shift latency %.1f ps" $clock [shift_latency $root $clock]]
+}
+delete_clock [get_clocks scan_probe]
 estimate_parasitics -placement
 set balance [open $build/reports/4_cts_balance.txt w]
 puts $balance [format "buffer stage %.1f ps" $stage_delay]
 foreach clock {core_clk dmx_clk xc_clk fab_clk} {
   puts $balance [format "%-8s mean register latency %.1f ps" $clock [mean_latency $clock]]
+}
+foreach line $shift_report {
+  puts $balance $line
 }
 foreach entry $sram_report {
   lassign $entry pin register_arrival

@@ -16,8 +16,5 @@ if {[check_antennas -report_file $build/reports/5_3_antennas.txt] > 0} {
   check_antennas -report_file $build/reports/5_3_antennas.txt
 }
 
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-
+# fill comes with the ECO rounds, which take it out for their own placement
 write_db $build/5_3_route.odb

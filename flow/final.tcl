@@ -1,5 +1,5 @@
 source flow/open.tcl
-read_db $build/5_5_eco_shift.odb
+read_db $build/5_3_route.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
@@ -13,7 +13,9 @@ foreach net [[ord::get_db_block] getNets] {
 if {[llength $unrouted]} {
   error "[llength $unrouted] nets without wires: [lrange $unrouted 0 9]"
 }
+filler_placement $fill_cells
 check_placement -verbose
+global_connect
 
 write_db $build/6_final.odb
 write_def $build/6_final.def

@@ -38,8 +38,12 @@ set xc_pin_tracks 2
 # placement
 set place_density 0.62
 set max_fanout 32
-set setup_margin_ps 0
-set hold_margin_ps 0
+# Routed and extracted, setup read 35 ps and FF hold 9 ps worse than at global route (r08), so repairs
+# keep these margins.
+set setup_margin_ps 25
+set hold_margin_ps 10
+set port_buffer BUFx4_ASAP7_75t_L
+set tie_separation_um 5
 
 # clock tree
 set clock_root_buffer BUFx12f_ASAP7_75t_L
@@ -47,8 +51,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_root_driver BUFx24_ASAP7_75t_L
 set gate_master ICGx4_ASAP7_75t_L
-set gate_clone_group 24
-set gate_clone_span_um 30
+set gate_clone_group 16
+set gate_clone_span_um 24
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_lead_ps 30
 set sram_buffer_delay_ps 20
@@ -59,8 +63,13 @@ set min_routing_layer M2
 set max_routing_layer M7
 set clock_routing_layers {M4 M7}
 set route_adjustment 0.15
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# filler and decap cells of every threshold, since a filler must match the implant of its neighbours
+set fill_cells {}
+foreach flavour {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_$flavour
+  }
+}
 
 # scan
 set scan_chains 16

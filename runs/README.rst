@@ -82,3 +82,11 @@ Figures that rest on the typical-only SRAM views are estimates.
      - not routed
      - not routed
      - 9,865
+   * - r08_first_routed
+     - 6_final, GDS, sign-off run
+     - -34.6 (sign-off, SS func)
+     - -302.6
+     - -71.1 (sign-off, SS shift)
+     - 0
+     - 0 (router), deck pass
+     - 9,578

@@ -90,3 +90,11 @@ reason = "transfer fields held from the request until the acknowledge, taken in 
 scheme = "qualified"
 from = ["u_ahb_core.ack_rdata", "u_ahb_core.ack_error"]
 reason = "response held from the acknowledge until the request falls, taken in fab_clk when the synchronized acknowledge rises"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]",
+  "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]",
+  "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]",
+  "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the widest writable register has 10 bits, and every transfer is taken as single, so NONSEQ and SEQ are alike"

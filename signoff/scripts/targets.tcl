@@ -34,18 +34,15 @@ proc result {name value limit {low 0}} {
   }
 }
 
-# libraries: the slow corner for the clock trees, typical for hold
+# libraries: the slow corner for the clock trees
 suppress_message STA 1111
 suppress_message STA 1212
 suppress_message STA 1140
-define_corners ss tt
-foreach {corner tag} {ss SS tt TT} {
-  foreach lib [glob $lib_dir/*VT_${tag}_*.lib] {
-    read_liberty -corner $corner $lib
-  }
-  foreach macro $macros {
-    read_liberty -corner $corner $lib_dir/${macro}_$corner.lib
-  }
+foreach lib [glob $lib_dir/*VT_SS_*.lib] {
+  read_liberty $lib
+}
+foreach macro $macros {
+  read_liberty $lib_dir/${macro}_ss.lib
 }
 read_db $database
 set block [ord::get_db_block]
@@ -83,17 +80,8 @@ if {$mode eq "shift"} {
   set_case_analysis 1 $enable_pins
 }
 
-# hold at the typical corner
-set paths [find_timing_paths -path_delay min -corner tt -group_path_count 1]
-if {[llength $paths] == 0} {
-  result hold_tt_${mode}_ps "" 0
-} else {
-  set worst [get_property [lindex $paths 0] slack]
-  foreach path [lrange $paths 1 end] {
-    set worst [expr {min($worst, [get_property $path slack])}]
-  }
-  result hold_tt_${mode}_ps $worst 0 1
-}
+# Hold at the typical corner is an item of the sign-off command's slack check (hold/MODE/TT), so it is
+# not measured here.
 
 # Clock trees are measured at the slow corner without the OCV derates, which belong to the path
 # checks above.
@@ -222,7 +210,7 @@ if {$mode eq "func"} {
     set area 0.0
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
-      if {[$master getType] eq "CORE_WELLTAP"} {
+      if {[$master getType] eq "CORE_WELLTAP" || [$master isFiller] || [string match DECAP* [$master getName]]} {
         continue
       }
       set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
