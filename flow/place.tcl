@@ -10,8 +10,10 @@ set_dont_use $dont_use
 unset_case_analysis [get_ports scan_en]
 set_max_fanout $max_fanout [get_ports scan_en]
 
-# a buffer at every port, and a tie cell beside each constant load instead of one tie cell for the die
-buffer_ports -inputs -outputs -buffer_cell $port_buffer
+# A buffer at every input, and a tie cell beside each constant load instead of one tie cell for the die.
+# Outputs are driven by their registers or by buffers already, and buffers at the 528 xc_out pins
+# overflowed the routing at the south-east corner (r09).
+buffer_ports -inputs -buffer_cell $port_buffer
 repair_tie_fanout -separation $tie_separation_um [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation $tie_separation_um [lindex $tie_high 0]/[lindex $tie_high 1]
 

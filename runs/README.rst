@@ -90,3 +90,11 @@ Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 0 (router), deck pass
      - 9,578
+   * - r09_port_buffers
+     - 5_1_grt, stopped with overflow
+     - not timed
+     - not timed
+     - not timed
+     - 56,464
+     - not routed
+     - not measured
