@@ -40,3 +40,13 @@ Nothing past global routing was run. Within the tree session the mean core_clk r
 347.7 ps when the dmx_clk chain was sized and 235.7 ps at the end of the same session, so the dmx_clk
 chain is about 45 ps long again (r08 read 49.0 ps of skew at the crossing). The cause of that change is not
 found yet.
+
+A repeat with input buffers only, from the same placed scan netlist, stopped in the setup repair after the
+tree, at -21.6 ps on u_drain.s7_lane_errored[5]:
+
+.. code-block:: text
+
+   [ERROR RSZ-1008] FixedDelay conversion out of range: -17247878440861529633368208728813207552.000
+
+The r09 tree session, which had output buffers as well, passed the same step. The cause is not found; an
+arrival left unset by the probe clock is the first suspect, since it is new in both runs.
