@@ -59,10 +59,10 @@ $(BUILD)/3_2_scan.odb: $(BUILD)/3_1_gpl.odb flow/scan_stitch.tcl $(COMMON) $(CON
 $(BUILD)/3_place.odb: $(BUILD)/3_2_scan.odb flow/place.tcl $(COMMON) $(CONSTRAINTS)
 	$(OPENROAD) flow/place.tcl > $(BUILD)/logs/3_place.log 2>&1
 
-$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl $(COMMON) $(CONSTRAINTS)
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl flow/clock_chain.tcl $(COMMON) $(CONSTRAINTS)
 	$(OPENROAD) flow/cts.tcl > $(BUILD)/logs/4_cts.log 2>&1
 
-$(BUILD)/4_2_shift.odb: $(BUILD)/4_cts.odb flow/cts_shift.tcl $(COMMON) $(CONSTRAINTS)
+$(BUILD)/4_2_shift.odb: $(BUILD)/4_cts.odb flow/cts_shift.tcl flow/clock_chain.tcl $(COMMON) $(CONSTRAINTS)
 	$(OPENROAD) flow/cts_shift.tcl > $(BUILD)/logs/4_2_shift.log 2>&1
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/4_2_shift.odb flow/route.tcl $(COMMON) $(CONSTRAINTS)
@@ -195,8 +195,10 @@ own-checks: four-state scan-shift targets
 ci: ci-function ci-flow ci-early four-state four-state-fails
 
 # the whole design from a clean build, then the sign-off command and the own checks
+# The own checks run whatever the verdict, and the target ends with the verdict's exit status.
 signoff:
 	$(MAKE) clean-flow
 	$(MAKE) $(FINAL_DB) gds views
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --record; echo $$? > build/signoff_status
 	$(MAKE) -k own-checks scan-shift-fails targets-fails
+	exit $$(cat build/signoff_status)

@@ -231,54 +231,11 @@ proc mean_latency {clock} {
   return [expr {$total / $count}]
 }
 
-# a chain of buffers in front of an input pin, or behind an output pin
-proc insert_chain {term count name} {
-  global clock_delay_buffer
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $clock_delay_buffer]
-  lassign [[$term getInst] getLocation] x y
-  set net [$term getNet]
-  set existing [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] ${name}_buffer_*]]
-  $term disconnect
-  if {[$term isOutputSignal]} {
-    set previous [odb::dbNet_create $block ${name}_net_out_$existing]
-    $term connect $previous
-  } else {
-    set previous $net
-  }
-  for {set index 0} {$index < $count} {incr index} {
-    set number [expr {$existing + $index}]
-    set buffer [odb::dbInst_create $block $master ${name}_buffer_$number]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $previous
-    if {[$term isOutputSignal] && $index == $count - 1} {
-      set next $net
-    } else {
-      set next [odb::dbNet_create $block ${name}_net_$number]
-    }
-    [$buffer findITerm Y] connect $next
-    set previous $next
-  }
-  if {![$term isOutputSignal]} {
-    $term connect $previous
-  }
-}
-
-proc mux_term {root pin} {
-  set inst [[ord::get_db_block] findInst u_clkmux_${root}.u_mux]
-  if {$inst eq "NULL"} {
-    error "no root mux u_clkmux_${root}.u_mux"
-  }
-  return [$inst findITerm $pin]
-}
+source flow/clock_chain.tcl
 
 # The dmx_clk tree is delayed behind its root mux to the mean latency of the core_clk registers, so the
-# ingress crossing is timed between balanced trees. The scan_clk feed of the fab_clk mux is delayed ahead
-# of the mux by the same measure, so that the AHB handshake holds in shift. The xc_clk tree is left early
-# in shift, because its chains are its own and a late tree fails hold at the xc_in ports there.
-# The first stage of a chain at the mux output also sharpens the edge into the root buffers, so the
-# delay of one stage is taken from the second.
+# ingress crossing is timed between balanced trees. The first stage of a chain at the mux output also
+# sharpens the edge into the root buffers, so the delay of one stage is taken from the second.
 set core_mean [mean_latency core_clk]
 set stage_delay 0.0
 if {$core_mean - [mean_latency dmx_clk] > 10.0} {
@@ -298,34 +255,11 @@ if {$core_mean - [mean_latency dmx_clk] > 10.0} {
     insert_chain [mux_term dmx Y] $count dmx_balance
   }
 }
-# In shift, scan_clk reaches each root mux on its own wire from the south edge. The scan_clk feed of the
-# fab_clk mux is delayed so that its registers clock with the core_clk registers in shift. The arrival of
-# scan_clk at each mux comes from a probe clock on the scan_clk port, which is removed afterwards.
-create_clock -name scan_probe -period 10000 [get_ports scan_clk]
-proc shift_latency {root clock} {
-  set scan_arrival [get_property [get_pins u_clkmux_${root}.u_mux/B1] arrival_max_rise]
-  set func_arrival [get_property [get_pins u_clkmux_${root}.u_mux/A1] arrival_max_rise]
-  return [expr {$scan_arrival - $func_arrival + [mean_latency $clock]}]
-}
-set fab_gap [expr {[shift_latency core core_clk] - [shift_latency fab fab_clk]}]
-puts [format "fab balance in shift: core %.1f ps, fab %.1f ps" [shift_latency core core_clk] [shift_latency fab fab_clk]]
-if {$stage_delay > 0 && $fab_gap > $stage_delay / 2} {
-  insert_chain [mux_term fab B1] [expr {round($fab_gap / $stage_delay)}] fab_scan_balance
-}
-estimate_parasitics -placement
-set shift_report {}
-foreach root {core dmx xc fab} clock {core_clk dmx_clk xc_clk fab_clk} {
-  lappend shift_report [format "%-8s shift latency %.1f ps" $clock [shift_latency $root $clock]]
-}
-delete_clock [get_clocks scan_probe]
 estimate_parasitics -placement
 set balance [open $build/reports/4_cts_balance.txt w]
 puts $balance [format "buffer stage %.1f ps" $stage_delay]
 foreach clock {core_clk dmx_clk xc_clk fab_clk} {
   puts $balance [format "%-8s mean register latency %.1f ps" $clock [mean_latency $clock]]
-}
-foreach line $shift_report {
-  puts $balance $line
 }
 foreach entry $sram_report {
   lassign $entry pin register_arrival

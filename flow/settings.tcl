@@ -1,7 +1,7 @@
 set design pitangor_ocm
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/flow"}]
-set threads 8
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # libraries
 # The unpacked Liberty stays at this path for every build folder. yosys-abc crashed in &nf when it read
