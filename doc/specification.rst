@@ -42,10 +42,13 @@ clocks. In the shift mode they hold both at 1 and define scan_clk alone, which
 then reaches all four trees. No generated clock is created.
 
 In shift the four trees form one scan_clk domain, so the 80 ps skew limit holds
-across all of them. The core tree is the deepest. The scan_clk feed to each
-of the other three muxes is delayed by the difference ahead of the mux, so that
-functional insertion delay is unchanged. A scan chain that changes root passes
-a lockup latch.
+across all of them. The core tree is the deepest. The dmx_clk tree is delayed
+behind its mux to the core tree's latency in both modes, because the ingress
+crossing needs the two trees balanced. The scan_clk feed of the fab_clk mux is
+delayed ahead of the mux by the difference to the core tree in shift, so that
+functional insertion delay is unchanged. The xc_clk mux stands in the
+north-east corner, and its scan_clk feed from the south edge is long enough
+that it needs no delay. A scan chain that changes root passes a lockup latch.
 
 Resets
 ------
@@ -269,7 +272,21 @@ logic out of the channel mouths.
 The demapper pins are on the west edge, beside core_clk and dmx_clk. xc_in is
 on the north edge and xc_out on the south edge over the east column, in the
 same bit order on M5 and M7, so the pass-through runs straight down the east
-column. The event, AHB, fab_clk and pm_tick pins are on the east edge, and the
+column. Each bus takes three tracks a pin over 51 um of the column's 53 um,
+because at two tracks (34 um) the input buffers and entry registers overflowed
+global routing in the north-east corner (r10). The event, AHB, fab_clk and pm_tick pins are on the east edge, and the
 scan pins on the south edge under the west column. Placement gave column
 densities of 0.35, 0.41 and 0.40 at a utilization of 0.531
 (runs/r03_balanced_clock_tree.rst).
+
+Power grid
+----------
+
+The standard-cell rows have their VDD and VSS rails on M1 and M2. Straps run
+on M5 and M6 at a 5.4 um pitch, on M7 at 20 um and on M8 and M9 at 10 um, and
+the M8 and M9 straps are the block's supply pins. Over each SRAM, M5 straps at
+2.7 um cross the macro's M4 supply pins and join the M6 straps above. The
+worst drop is in the rows of the channels between the north-west queue
+SRAMs, which draw 3 mW each. With M8 and M9 at 20 um those rows dropped 3.88%
+on VDD (r08). The same routed database with the 10 um straps drops 2.47% on
+VDD and 2.15% on VSS (r10). M7 stays at 20 um, because it carries signals.

@@ -72,10 +72,9 @@ foreach root {core dmx xc fab} {
 }
 close $balance
 
-# Shift hold is repaired in a session of its own, because OpenSTA holds one mode at a time.
-# Registers behind a clock gate are not seen here, since OpenSTA passes no edge through an ICG whose
-# SE is held at 1.
-repair_timing -hold -hold_margin $hold_margin_ps
+# Shift hold waits for global routing (route_shift.tcl). On placement estimates the xc_clk tree read
+# 26 ps late in shift, and hold repair at the xc_in ports then overflowed global routing in the north-east
+# corner (r10).
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose
 

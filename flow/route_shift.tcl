@@ -8,9 +8,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $c
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 set_dont_use $dont_use
 
-# Shift hold is repaired on the routed estimate, in a session of its own as after the clock tree. The
-# database keeps no router state, so the design is routed again before and after, which takes under a
-# minute.
+# Shift hold is repaired on the routed estimate, in a session of its own, because OpenSTA holds one mode
+# at a time. The database keeps no router state, so the design is routed again before and after.
+# Registers behind a clock gate are not seen here, since OpenSTA passes no edge through an ICG whose
+# SE is held at 1.
 global_route
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin_ps
