@@ -272,9 +272,7 @@ logic out of the channel mouths.
 The demapper pins are on the west edge, beside core_clk and dmx_clk. xc_in is
 on the north edge and xc_out on the south edge over the east column, in the
 same bit order on M5 and M7, so the pass-through runs straight down the east
-column. Each bus takes three tracks a pin over 51 um of the column's 53 um,
-because at two tracks (34 um) the input buffers and entry registers overflowed
-global routing in the north-east corner (r10). The event, AHB, fab_clk and pm_tick pins are on the east edge, and the
+column. The event, AHB, fab_clk and pm_tick pins are on the east edge, and the
 scan pins on the south edge under the west column. Placement gave column
 densities of 0.35, 0.41 and 0.40 at a utilization of 0.531
 (runs/r03_balanced_clock_tree.rst).

@@ -16,5 +16,5 @@ if {[check_antennas -report_file $build/reports/5_3_antennas.txt] > 0} {
   check_antennas -report_file $build/reports/5_3_antennas.txt
 }
 
-# fill comes with the ECO rounds, which take it out for their own placement
+# fill comes in the final stage
 write_db $build/5_3_route.odb

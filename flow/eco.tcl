@@ -17,51 +17,53 @@ read_spef $build/${stage}_before.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# cells and places before the repair
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+# cells with their masters and places, to tell whether a round changed any
+proc cell_places {} {
+  lmap inst [[ord::get_db_block] getInsts] {list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]}
 }
 
+# repairs on the extracted parasitics
+# The resizer reads the global router's grid while it buffers, so the repairs sit between the start and
+# end of an incremental route. Without it, setup repair stopped with a segmentation fault, and with it
+# the buffer removal move did (r10), so that move is left out.
 remove_fillers
+set before [cell_places]
 global_route -start_incremental
 if {$mode eq "func"} {
-  repair_timing -setup -setup_margin $setup_margin_ps
+  repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal
 }
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose
+global_route -end_incremental -allow_congestion
 
-# every net on a new, resized or moved cell is routed again
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} {
-    continue
-  }
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
+# A round that changed no cell keeps its wires.
+if {[cell_places] eq $before} {
+  puts "eco: no cell changed"
+  write_db $build/$stage.odb
+  exit
 }
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
+
+# The incremental route gives guides to the touched nets only, so the whole design is routed globally
+# again.
+global_route -congestion_report_file $build/reports/${stage}_congestion.rpt
+
+# Every signal wire is routed again along the new guides. Rerouting only the touched nets stopped the
+# detailed router on a broken net (r08).
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [dict size $touched] nets routed again"
-
-# The restored guides can read as congested where the new cells sit, and the detailed router
-# resolves such spots, so congestion stops nothing here and shows in the report.
-global_route -end_incremental -congestion_report_file $build/reports/${stage}_congestion.rpt -allow_congestion
 
 detailed_route -output_drc $build/reports/${stage}_drc.rpt -output_maze $build/logs/${stage}_maze.log \
   -droute_end_iter 64 -verbose 1
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
+if {[check_antennas -report_file $build/reports/${stage}_antennas.txt] > 0} {
+  repair_antennas
+  detailed_route -output_drc $build/reports/${stage}_drc.rpt -output_maze $build/logs/${stage}_maze.log \
+    -droute_end_iter 64 -verbose 1
+  check_antennas -report_file $build/reports/${stage}_antennas.txt
+}
 
 write_db $build/$stage.odb

@@ -33,9 +33,7 @@ set channel_fill 0.5
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 set xc_pin_layers {M5 M7}
-# At two tracks the 528 xc_in pins took 34 um, and their buffers and entry registers overflowed global
-# routing in the north-east corner (r10). Three tracks spread them over 51 um of the 53 um column.
-set xc_pin_tracks 3
+set xc_pin_tracks 2
 
 # placement
 set place_density 0.62
