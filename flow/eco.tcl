@@ -58,11 +58,11 @@ foreach net [$block getNets] {
 }
 
 detailed_route -output_drc $build/reports/${stage}_drc.rpt -output_maze $build/logs/${stage}_maze.log \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter 20 -verbose 1
 if {[check_antennas -report_file $build/reports/${stage}_antennas.txt] > 0} {
   repair_antennas
   detailed_route -output_drc $build/reports/${stage}_drc.rpt -output_maze $build/logs/${stage}_maze.log \
-    -droute_end_iter 64 -verbose 1
+    -droute_end_iter 20 -verbose 1
   check_antennas -report_file $build/reports/${stage}_antennas.txt
 }
 

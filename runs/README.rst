@@ -98,3 +98,19 @@ Figures that rest on the typical-only SRAM views are estimates.
      - 56,464
      - not routed
      - not measured
+   * - r10_clean_signoff
+     - 5_3_route, stopped (detailed route did not converge)
+     - 24.9 (global route, func)
+     - 0.0 (global route, func)
+     - -0.9 (global route, func)
+     - 0
+     - 3,070 (router, seventh iteration)
+     - not measured
+   * - r11_clean_signoff
+     - 5_3_route, stopped (router hung in its 53rd iteration)
+     - 25.0 (global route, func)
+     - 0.0 (global route, func)
+     - 4.9 (global route, shift)
+     - 0
+     - 1 (router, iterations 6 to 52)
+     - not measured
