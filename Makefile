@@ -74,8 +74,7 @@ $(BUILD)/5_2_grt_shift.odb: $(BUILD)/5_1_grt.odb flow/route_shift.tcl $(COMMON) 
 $(BUILD)/5_3_route.odb: $(BUILD)/5_2_grt_shift.odb flow/detail_route.tcl $(COMMON) $(CONSTRAINTS)
 	$(OPENROAD) flow/detail_route.tcl > $(BUILD)/logs/5_3_route.log 2>&1
 
-# ECO rounds on the routed database: func setup and hold, then shift hold. They stay out of the path to
-# the final database while the detailed router stops on them (see runs/r08).
+# ECO rounds on the routed database: func setup and hold, then shift hold, each on extracted parasitics
 eco: $(BUILD)/5_5_eco_shift.odb
 
 $(BUILD)/5_4_eco.odb: $(BUILD)/5_3_route.odb flow/eco.tcl $(COMMON) $(CONSTRAINTS)
@@ -84,7 +83,7 @@ $(BUILD)/5_4_eco.odb: $(BUILD)/5_3_route.odb flow/eco.tcl $(COMMON) $(CONSTRAINT
 $(BUILD)/5_5_eco_shift.odb: $(BUILD)/5_4_eco.odb flow/eco.tcl $(COMMON) $(CONSTRAINTS)
 	ECO_MODE=shift ECO_START=5_4_eco ECO_STAGE=5_5_eco_shift $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/5_5_eco_shift.log 2>&1
 
-$(BUILD)/6_final.odb: $(BUILD)/5_3_route.odb flow/final.tcl $(COMMON) $(CONSTRAINTS)
+$(BUILD)/6_final.odb: $(BUILD)/5_5_eco_shift.odb flow/final.tcl $(COMMON) $(CONSTRAINTS)
 	$(OPENROAD) flow/final.tcl > $(BUILD)/logs/6_final.log 2>&1
 
 # GDS: the DEF streamed by KLayout with the kit's cell layouts merged in. The fakeram macros have

@@ -235,7 +235,7 @@ Size and working sets
 ---------------------
 
 The plan estimates about 50,000 cells. The first synthesis of the complete
-RTL (runs/r00_work_sets.rst) gave these counts.
+RTL (run r00) gave these counts.
 
 ==========  ===========  ====================  ==================
 WORK_SETS   Cells        Of which buffers      Drain unit
@@ -257,7 +257,7 @@ Floorplan
 The core is sized from the synthesized scan netlist at 52% utilization, cells
 and macros over the core, with a 3:2 aspect. The first scan netlist had
 8,612 um2 of cells against the 6,764 um2 of the SRAMs, which gives a core of
-210.8 x 140.4 um inside a die of 215.1 x 144.7 um (runs/r01_first_placement.rst).
+210.8 x 140.4 um inside a die of 215.1 x 144.7 um (run r01).
 The columns are 52.7, 105.4 and 52.7 um wide. The eight queue SRAMs stand in
 the west column, four flush with the north edge and four with the south edge,
 in mirrored pairs whose pin edges face a shared channel. The two context SRAMs
@@ -275,7 +275,7 @@ same bit order on M5 and M7, so the pass-through runs straight down the east
 column. The event, AHB, fab_clk and pm_tick pins are on the east edge, and the
 scan pins on the south edge under the west column. Placement gave column
 densities of 0.35, 0.41 and 0.40 at a utilization of 0.531
-(runs/r03_balanced_clock_tree.rst).
+(run r03).
 
 Power grid
 ----------

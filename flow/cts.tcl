@@ -102,6 +102,11 @@ foreach gate $gates {
 puts "clock gates: [llength $gates], clones added $clones"
 detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
+
+# The clones load the scan_en nets of the gates that they copy, which the case analysis hides, so the
+# SE pins of the clones and their neighbours reached 1.7 ns of slew (r12).
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_max_fanout $max_fanout [get_ports {scan_en scan_mode}]
 repair_design
 
 # SRAM clock pins leave the tree builder, which would give them a macro tree of their own. Each one is

@@ -51,7 +51,8 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_root_driver BUFx24_ASAP7_75t_L
 set gate_master ICGx4_ASAP7_75t_L
-set gate_clone_group 16
+# a clone of 16 registers over 16 um left 60.7 ps of clock slew at TT against 60 (r12)
+set gate_clone_group 12
 set gate_clone_span_um 24
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_lead_ps 30
