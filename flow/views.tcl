@@ -33,6 +33,10 @@ write_spef $views/${design}_$corner.spef
 if {![file exists $views/${design}_$corner.spef]} {
   error "no parasitics written for corner $corner"
 }
+
+# the timing model is built on the written parasitics, since the session's own extraction leaves some
+# nets without wire parasitics (r12)
+read_spef $views/${design}_$corner.spef
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 if {$corner eq "tt"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef

@@ -58,7 +58,12 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
+  # The timer leaves some nets of an extraction in the same session without wire parasitics, which read
+  # the routed core_clk insertion 148 ps low (r12), so the extraction goes through a SPEF file.
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef $build/reports/targets_$mode.spef
+  write_spef $spef
+  read_spef $spef
   puts "note: parasitics extracted from the routed wires"
 } else {
   set_wire_rc -clock -layer M5
