@@ -12,27 +12,21 @@ set block [ord::get_db_block]
 
 # root drivers
 # Each root mux sits at its clock pin on the die edge, and its AO22 cannot drive the wire to the middle of
-# its tree, nor sharpen the edge for a strong buffer. A small and a strong buffer beside it take that load.
-set predriver_master [[ord::get_db] findMaster $clock_delay_buffer]
+# its tree. A strong buffer beside it takes that load. The mux drives that buffer directly, because a
+# small buffer between them added about 20 ps to every tree (r13).
 set root_master [[ord::get_db] findMaster $clock_root_driver]
 foreach root {core dmx xc fab} {
   set mux [$block findInst u_clkmux_${root}.u_mux]
   lassign [$mux getLocation] x y
   set net [[$mux findITerm Y] getNet]
-  set mux_net [odb::dbNet_create $block clk_${root}_mux]
   set feed [odb::dbNet_create $block clk_${root}_root]
-  set predriver [odb::dbInst_create $block $predriver_master clk_${root}_root_predriver]
   set driver [odb::dbInst_create $block $root_master clk_${root}_root_driver]
   [$mux findITerm Y] disconnect
-  [$mux findITerm Y] connect $mux_net
-  [$predriver findITerm A] connect $mux_net
-  [$predriver findITerm Y] connect $feed
+  [$mux findITerm Y] connect $feed
   [$driver findITerm A] connect $feed
   [$driver findITerm Y] connect $net
-  foreach inst [list $predriver $driver] {
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-  }
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
 }
 
 # clock gate cloning
@@ -153,7 +147,6 @@ clock_tree_synthesis -clk_nets {clk_core clk_dmx clk_xc clk_fab} -root_buf $cloc
 # that the strong buffer and not the mux drives the trunk.
 foreach root {core dmx xc fab} {
   lassign [[$block findInst u_clkmux_${root}.u_mux] getLocation] x y
-  [$block findInst clk_${root}_root_predriver] setLocation $x $y
   [$block findInst clk_${root}_root_driver] setLocation $x $y
 }
 
@@ -223,6 +216,52 @@ foreach entry $sram_buffers {
 detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
 
+source flow/clock_chain.tcl
+
+# core_clk leaf balance
+# The tree builder left the registers and SRAM pins of core_clk spread over 91 ps (r12), with the gate
+# clones on two levels of its tree. Every leaf driver, whether gate, buffer or SRAM clock buffer, whose
+# sinks all arrive before the window below the latest sink gets a delay buffer in front, in up to three
+# passes.
+proc leaf_arrivals {clock} {
+  set leaves {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[string match ICG* [get_name [[$pin instance] liberty_cell]]]} {
+      continue
+    }
+    foreach term [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      if {[$term isOutputSignal]} {
+        dict lappend leaves [$term getInst] [get_property $pin arrival_max_rise]
+      }
+    }
+  }
+  return $leaves
+}
+
+proc all_arrivals {leaves} {
+  return [concat {*}[dict values $leaves]]
+}
+
+set leaves [leaf_arrivals core_clk]
+set earliest [expr {[tcl::mathfunc::max {*}[all_arrivals $leaves]] - $core_leaf_window_ps}]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set delayed 0
+  dict for {leaf arrivals} $leaves {
+    if {[tcl::mathfunc::max {*}$arrivals] < $earliest} {
+      set input [$leaf findITerm [expr {[string match ICG* [[$leaf getMaster] getName]] ? "CLK" : "A"}]]
+      insert_chain $input 1 core_leaf_delay
+      incr delayed
+    }
+  }
+  estimate_parasitics -placement
+  set leaves [leaf_arrivals core_clk]
+  puts [format "core_clk leaf balance pass %d: %d leaves delayed, sinks from %.1f to %.1f ps" $pass $delayed \
+    [tcl::mathfunc::min {*}[all_arrivals $leaves]] [tcl::mathfunc::max {*}[all_arrivals $leaves]]]
+  if {$delayed == 0} {
+    break
+  }
+}
+
 proc mean_latency {clock} {
   set total 0.0
   set count 0
@@ -235,8 +274,6 @@ proc mean_latency {clock} {
   }
   return [expr {$total / $count}]
 }
-
-source flow/clock_chain.tcl
 
 # The dmx_clk tree is delayed behind its root mux to the mean latency of the core_clk registers, so the
 # ingress crossing is timed between balanced trees. The first stage of a chain at the mux output also

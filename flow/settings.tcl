@@ -54,6 +54,8 @@ set gate_master ICGx4_ASAP7_75t_L
 # a clone of 16 registers over 16 um left 60.7 ps of clock slew at TT against 60 (r12)
 set gate_clone_group 12
 set gate_clone_span_um 24
+# core_clk sinks within 50 ps of the latest, leaving 30 ps of the skew limit to routing and the ECO rounds
+set core_leaf_window_ps 50
 set sram_clock_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_lead_ps 30
 set sram_buffer_delay_ps 20
