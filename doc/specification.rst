@@ -42,7 +42,11 @@ clocks. In the shift mode they hold both at 1 and define scan_clk alone, which
 then reaches all four trees. No generated clock is created.
 
 In shift the four trees form one scan_clk domain, so the 80 ps skew limit holds
-across all of them. The core tree is the deepest. The dmx_clk tree is delayed
+across all of them. The core tree is the deepest. Within it, each leaf driver
+(a gate clone, a leaf buffer or an SRAM clock buffer) whose sinks arrive more
+than 50 ps before the latest sink gets a delay buffer in front, so that the
+core_clk registers and SRAM clock pins stay within a 50 ps window and 30 ps of
+the skew limit are left to routing. The dmx_clk tree is delayed
 behind its mux to the core tree's latency in both modes, because the ingress
 crossing needs the two trees balanced. The scan_clk feed of the fab_clk mux is
 delayed ahead of the mux by the difference to the core tree in shift, so that
@@ -287,4 +291,6 @@ the M8 and M9 straps are the block's supply pins. Over each SRAM, M5 straps at
 worst drop is in the rows of the channels between the north-west queue
 SRAMs, which draw 3 mW each. With M8 and M9 at 20 um those rows dropped 3.88%
 on VDD (r08). The same routed database with the 10 um straps drops 2.47% on
-VDD and 2.15% on VSS (r10). M7 stays at 20 um, because it carries signals.
+VDD and 2.15% on VSS (r10), and the sign-off check of the first clean build
+with them reads 2.39% on VDD and 2.15% on VSS (r12). M7 stays at 20 um,
+because it carries signals.

@@ -114,3 +114,11 @@ Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 1 (router, iterations 6 to 52)
      - not measured
+   * - r12_first_complete_signoff
+     - 6_final, GDS, views, sign-off, own checks (``make signoff``)
+     - -6.4 (sign-off, SS func)
+     - -9.8 (sign-off, SS func)
+     - -10.5 (sign-off, FF shift)
+     - 0
+     - 1 (router), deck pass
+     - 9,780
