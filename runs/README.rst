@@ -122,3 +122,11 @@ Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 1 (router), deck pass
      - 9,780
+   * - r13_eco_in_path
+     - 6_final with both ECO rounds, GDS, views, sign-off, own checks (``make signoff``)
+     - 18.8 (sign-off, SS func)
+     - 0.0 (sign-off, SS func)
+     - -2.1 (sign-off, SS shift)
+     - 0
+     - 0 (router), deck pass
+     - 9,960
