@@ -283,23 +283,23 @@ A transfer gets ERROR when any of these holds:
 Register map
 ~~~~~~~~~~~~
 
-======================  ============  ======  =========================================================
-Address                 Name          Access  Content
-======================  ============  ======  =========================================================
-0x000                   ID            RO      0x4F434D31
-0x004                   CONTROL       RW      bit 0 OTU4: one OTU4 client when 1, ten OTU2 clients when 0
-0x008                   CLIENT_ENABLE RW      bits 9:0, one enable per client
-0x00C                   STATUS        RO      bit 0 READY, bits 25:16 IN_FRAME per client
-0x010                   OVERFLOW_DROPS RO     words dropped for a full region
-0x014                   INVALID_DROPS RO      words dropped for an invalid or disabled client
-0x018                   OVERFLOW_FLAGS W1C    bits 9:0, set when a word of that client overflows
-0x01C                   SNAPSHOT_GENERATION RO bits 15:0
-0x040 + 4c              TTI_GENERATION RO     bits 15:0, accepted TTI generation of client c (c = 0 to 9)
-0x400 + 64c + 4k        LIVE          RO      live counter k of client c
-0x800 + 64c + 4k        SNAPSHOT      RO      snapshot counter k of client c
-0xC00 + 64c + 4w        RECEIVED_TTI  RO      received TTI bytes 4w to 4w + 3 of client c
-0x1000 + 64c + 4w       ACCEPTED_TTI  RO      accepted TTI bytes 4w to 4w + 3 of client c
-======================  ============  ======  =========================================================
+======================  ===================  ======  =========================================================
+Address                 Name                 Access  Content
+======================  ===================  ======  =========================================================
+0x000                   ID                   RO      0x4F434D31
+0x004                   CONTROL              RW      bit 0 OTU4: one OTU4 client when 1, ten OTU2 clients when 0
+0x008                   CLIENT_ENABLE        RW      bits 9:0, one enable per client
+0x00C                   STATUS               RO      bit 0 READY, bits 25:16 IN_FRAME per client
+0x010                   OVERFLOW_DROPS       RO      words dropped for a full region
+0x014                   INVALID_DROPS        RO      words dropped for an invalid or disabled client
+0x018                   OVERFLOW_FLAGS       W1C     bits 9:0, set when a word of that client overflows
+0x01C                   SNAPSHOT_GENERATION  RO      bits 15:0
+0x040 + 4c              TTI_GENERATION       RO      bits 15:0, accepted TTI generation of client c (c = 0 to 9)
+0x400 + 64c + 4k        LIVE                 RO      live counter k of client c
+0x800 + 64c + 4k        SNAPSHOT             RO      snapshot counter k of client c
+0xC00 + 64c + 4w        RECEIVED_TTI         RO      received TTI bytes 4w to 4w + 3 of client c
+0x1000 + 64c + 4w       ACCEPTED_TTI         RO      accepted TTI bytes 4w to 4w + 3 of client c
+======================  ===================  ======  =========================================================
 
 Unused register bits read as zero and ignore writes. In the TTI windows byte
 4w is in bits [31:24] and byte 4w + 3 in bits [7:0]. READY is set once the

@@ -16,15 +16,15 @@ clocking, the floorplan and the sizes and margins that follow from them.
 Clocks and modes
 ----------------
 
-=========  ==========  ================  =====================================================
+=========  ==========  =================  =====================================================
 Clock      Period      Setup uncertainty  Source and relation
-=========  ==========  ================  =====================================================
-core_clk   1.000 ns    30 ps             chip PLL, main clock
-dmx_clk    2.000 ns    60 ps             same PLL divided by 2, rising edges aligned with core_clk
-xc_clk     0.90909 ns  27.3 ps           cross-connect PLL, asynchronous, pass-through only
-fab_clk    4.000 ns    120 ps            chip fabric, asynchronous, AHB-Lite
-scan_clk   10.000 ns   300 ps            test port, shift mode only
-=========  ==========  ================  =====================================================
+=========  ==========  =================  =====================================================
+core_clk   1.000 ns    30 ps              chip PLL, main clock
+dmx_clk    2.000 ns    60 ps              same PLL divided by 2, rising edges aligned with core_clk
+xc_clk     0.90909 ns  27.3 ps            cross-connect PLL, asynchronous, pass-through only
+fab_clk    4.000 ns    120 ps             chip fabric, asynchronous, AHB-Lite
+scan_clk   10.000 ns   300 ps             test port, shift mode only
+=========  ==========  =================  =====================================================
 
 Hold uncertainty is 8 ps on every clock. On-chip variation is taken as 5% early
 and late on cells and nets, and 10% on the SRAMs, whose timing views are
@@ -133,14 +133,14 @@ Let E be the cycle in which the last word of a set's old burst is issued. The
 control fields are final once that word has passed stage 6, and the syndromes
 too. The store is written and then read in ten consecutive cycles.
 
-=========  ==========================================================
-Cycle      Store access
-=========  ==========================================================
-E+6        write row 0, taken from the set's next state
-E+7..E+10  write rows 1 to 4 from the set
-E+11       read row 0 of the next client
-E+12..E+15 read rows 1 to 4
-=========  ==========================================================
+==========  ==========================================================
+Cycle       Store access
+==========  ==========================================================
+E+6         write row 0, taken from the set's next state
+E+7..E+10   write rows 1 to 4 from the set
+E+11        read row 0 of the next client
+E+12..E+15  read rows 1 to 4
+==========  ==========================================================
 
 Each read is loaded into the set straight from the SRAM read data in the next
 cycle. The next client's first word may be issued at E+11: it reaches the
@@ -219,14 +219,14 @@ in reset.
 Memories
 --------
 
-===========================  ==================  =====  ============  ================
-Use                          Macro               Count  Size (um)     Power (estimate)
-===========================  ==================  =====  ============  ================
-Client queues                fakeregfile_128x64  8      8.36 x 33.60  3 mW each
-Context store                fakeram7_64x256     2      33.25 x 46.80 6 mW each
-TTI, received and accepted   fakeram7_256x32     2      8.36 x 42.00  1 mW each
-Counters, live and snapshot  fakeram7_256x32     2      8.36 x 42.00  1 mW each
-===========================  ==================  =====  ============  ================
+===========================  ==================  =====  =============  ================
+Use                          Macro               Count  Size (um)      Power (estimate)
+===========================  ==================  =====  =============  ================
+Client queues                fakeregfile_128x64  8      8.36 x 33.60   3 mW each
+Context store                fakeram7_64x256     2      33.25 x 46.80  6 mW each
+TTI, received and accepted   fakeram7_256x32     2      8.36 x 42.00   1 mW each
+Counters, live and snapshot  fakeram7_256x32     2      8.36 x 42.00   1 mW each
+===========================  ==================  =====  =============  ================
 
 Each macro is instantiated through a wrapper and has a simulation model of the
 project's own, with a synchronous read and a write that replaces the word. All

@@ -75,22 +75,24 @@ Causes read from the reports:
   gate drives them without a buffer.
 * The IR drop peaks at the north-west queue SRAMs, 3 mW each, where the M7 straps are 20 um apart.
 
-Own checks on the same database (``signoff/scripts/targets.tcl`` with extracted parasitics):
+Own checks on the same database (``signoff/scripts/targets.tcl`` with extracted parasitics). The clock
+figures were read on an extraction that left some nets without wire parasitics in the timer, and are too
+low (see run r12):
 
-=================================  ===========  ==========
-Target                             Measured     Limit
-=================================  ===========  ==========
-core_clk skew, registers and SRAM  100.3 ps     80 ps
-core_clk skew, registers alone     34.3 ps      (note)
-core_clk insertion                 224.9 ps     350 ps
-dmx_clk skew and insertion         67.9, 269.7  80, 350
-xc_clk skew and insertion          5.2, 167.8   80, 350
-dmx to core skew at the crossing   49.0 ps      80 ps
-Shift skew across the roots        188.8 ps     80 ps
-Hold-buffer share of cell area     3.1%         10%
-SLVT share of cells                0.2%         28%
+=================================  ============  ==========
+Target                             Measured      Limit
+=================================  ============  ==========
+core_clk skew, registers and SRAM  100.3 ps      80 ps
+core_clk skew, registers alone     34.3 ps       (note)
+core_clk insertion                 224.9 ps      350 ps
+dmx_clk skew and insertion         67.9, 269.7   80, 350
+xc_clk skew and insertion          5.2, 167.8    80, 350
+dmx to core skew at the crossing   49.0 ps       80 ps
+Shift skew across the roots        188.8 ps      80 ps
+Hold-buffer share of cell area     3.1%          10%
+SLVT share of cells                0.2%          28%
 Utilization, floorplan and end     52.7%, 55.2%  52%
-=================================  ===========  ==========
+=================================  ============  ==========
 
 With extracted parasitics the core_clk insertion is 225 ps, against 394 ps on the placement estimate of
 r07, so the insertion target is met. The SRAM clock buffers lead their registers by up to 66 ps, which

@@ -116,21 +116,21 @@ command's own extraction. The ECO script already went through a SPEF file, so it
 right. The targets script and the views now read the SPEF back, and the corrected script was run again on
 this run's final database:
 
-=====================================  ==========  ==========  ========
-Figure                                 First read  Corrected   Limit
-=====================================  ==========  ==========  ========
-core_clk skew, all sinks               60.7 ps     98.3 ps     80 ps
-core_clk skew, registers alone         35.3 ps     91.2 ps
-core_clk insertion                     227.8 ps    375.3 ps    350 ps
-dmx_clk skew and insertion             67.9, 269.7 21.3, 339.7 80, 350
-xc_clk skew and insertion              3.8, 167.8  26.0, 258.3 80, 350
-fab_clk skew                           0.1 ps      1.3 ps      80 ps
-dmx to core skew at the crossing       49.0 ps     36.1 ps     80 ps
-shift skew across the four roots       108.0 ps    123.5 ps    80 ps
-hold buffers, share of cell area       3.7%        3.7%        10%
-SLVT share of cells                    0.6%        0.6%        28%
-utilization, floorplan and end         52.7, 55.9% 52.7, 55.9% 52%
-=====================================  ==========  ==========  ========
+=====================================  ============  ============  ========
+Figure                                 First read    Corrected     Limit
+=====================================  ============  ============  ========
+core_clk skew, all sinks               60.7 ps       98.3 ps       80 ps
+core_clk skew, registers alone         35.3 ps       91.2 ps
+core_clk insertion                     227.8 ps      375.3 ps      350 ps
+dmx_clk skew and insertion             67.9, 269.7   21.3, 339.7   80, 350
+xc_clk skew and insertion              3.8, 167.8    26.0, 258.3   80, 350
+fab_clk skew                           0.1 ps        1.3 ps        80 ps
+dmx to core skew at the crossing       49.0 ps       36.1 ps       80 ps
+shift skew across the four roots       108.0 ps      123.5 ps      80 ps
+hold buffers, share of cell area       3.7%          3.7%          10%
+SLVT share of cells                    0.6%          0.6%          28%
+utilization, floorplan and end         52.7, 55.9%   52.7, 55.9%   52%
+=====================================  ============  ============  ========
 
 The r08 clock figures of the README came from the same faulty reading. With the corrected reading the
 clock trees are near the placement estimates of the tree stage, which use the platform's layer and via

@@ -130,20 +130,20 @@ The four-state simulation saw no unknown control output in 2,826 core cycles, an
 simulation shifted 11,470 bits through the 16 chains of 10,370 flops on the final netlist with no error.
 The targets script read, on the routed parasitics through SPEF:
 
-=====================================  ==========  ==========  ========
-Figure                                 r12         r13         Limit
-=====================================  ==========  ==========  ========
-core_clk skew, all sinks               98.3 ps     56.5 ps     80 ps
-core_clk insertion                     375.3 ps    346.1 ps    350 ps
-dmx_clk skew and insertion             21.3, 339.7 25.7, 309.0 80, 350
-xc_clk skew and insertion              26.0, 258.3 26.0, 231.8 80, 350
-fab_clk skew                           1.3 ps      1.7 ps      80 ps
-dmx to core skew at the crossing       36.1 ps     43.5 ps     80 ps
-shift skew across the four roots       123.5 ps    120.9 ps    80 ps
-hold buffers, share of cell area       3.7%        4.4%        10%
-SLVT share of cells                    0.6%        1.0%        28%
-utilization, floorplan and end         52.7, 55.9% 52.7, 56.5% 52%
-=====================================  ==========  ==========  ========
+=====================================  ============  ============  ========
+Figure                                 r12           r13           Limit
+=====================================  ============  ============  ========
+core_clk skew, all sinks               98.3 ps       56.5 ps       80 ps
+core_clk insertion                     375.3 ps      346.1 ps      350 ps
+dmx_clk skew and insertion             21.3, 339.7   25.7, 309.0   80, 350
+xc_clk skew and insertion              26.0, 258.3   26.0, 231.8   80, 350
+fab_clk skew                           1.3 ps        1.7 ps        80 ps
+dmx to core skew at the crossing       36.1 ps       43.5 ps       80 ps
+shift skew across the four roots       123.5 ps      120.9 ps      80 ps
+hold buffers, share of cell area       3.7%          4.4%          10%
+SLVT share of cells                    0.6%          1.0%          28%
+utilization, floorplan and end         52.7, 55.9%   52.7, 56.5%   52%
+=====================================  ============  ============  ========
 
 Every func clock target is met now, although core_clk insertion keeps only 3.9 ps to its limit: the
 routed tree reads 10 ps later than the placement estimate of the tree stage. Shift skew is still
