@@ -155,6 +155,13 @@ Unchecked
 
 The targets script failed on shift skew, so ``make signoff`` exited with the sign-off command's
 verdict after its own checks. The failing cases of the scan shift simulation and of the targets script
-failed as they must. The sign-off command was not run again with the updated pending rows, so its
-verdict with them is not measured. The routed core_clk tree was not split into its stages to find where
-the 10 ps over the estimate come from.
+failed as they must. With the updated pending rows, the sign-off command was run again on the same build
+(``-j 12``, 23 minutes):
+
+.. code-block:: text
+
+   SIGNOFF OPEN pitangor_ocm (not signed off): 27 passed; open: slack, electrical; not applicable:
+   frozen, antenna, rebuilt, levels, faults
+
+The routed core_clk tree was not split into its stages to find where the 10 ps over the estimate come
+from.
