@@ -17,7 +17,11 @@ set block [ord::get_db_block]
 # parasitics of the routed wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/${stage}_before.spef
-read_spef $build/${stage}_before.spef
+# Read once into a session of two corners, the SPEF annotated the ff corner only in part (a wire of
+# 12.9 fF read 4.5 fF there), so FF slew and hold were repaired on light wires. It is read for each corner.
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/${stage}_before.spef
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

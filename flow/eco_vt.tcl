@@ -7,7 +7,10 @@ source $platform/setRC.tcl
 # parasitics of the final wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/5_6_eco_vt_before.spef
-read_spef $build/5_6_eco_vt_before.spef
+# one read for each corner, as in the ECO rounds
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/5_6_eco_vt_before.spef
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
