@@ -9,6 +9,30 @@ set_dont_use $dont_use
 source flow/shift_enable.tcl
 estimate_parasitics -placement
 
+# scan_clk feed drive
+# repair_design builds the scan_clk feed across the die from BUFx3 cells. With them the xc_clk registers
+# clocked 85 ps after the core_clk registers in shift, which cost each xc_in bit two hold buffers, and the
+# 2,000 hold buffers at the xc_in pins kept the detailed router from converging there (r16, r17). The feed
+# buffers from the port to the xc_clk mux are sized up.
+source flow/clock_chain.tcl
+set term [mux_term xc B1]
+while {$term ne "NULL"} {
+  set driver NULL
+  foreach load [[$term getNet] getITerms] {
+    if {[$load isOutputSignal]} {
+      set driver [$load getInst]
+    }
+  }
+  if {$driver eq "NULL"} {
+    break
+  }
+  if {[regexp {^BUFx[2-6]f?_} [[$driver getMaster] getName]]} {
+    $driver swapMaster [[ord::get_db] findMaster $scan_feed_buffer]
+  }
+  set term [$driver findITerm A]
+}
+estimate_parasitics -placement
+
 # fab balance in shift
 # In shift, scan_clk reaches each root mux on its own wire from the south edge, and the fab_clk tree is the
 # shallowest. Its scan_clk feed is delayed ahead of the mux so that its registers clock with the core_clk
@@ -17,7 +41,6 @@ estimate_parasitics -placement
 # The feed from the south edge is a signal net of repair_design, routed on the upper layers, but here it
 # is estimated as a clock wire on M5 and reads about 55 ps slower than once routed (r13). The balance
 # therefore aims that much later than the core tree, and the shift ECO round trims it on the routed wires.
-source flow/clock_chain.tcl
 set core_shift [expr {[shift_latency core] + $scan_feed_drift_ps}]
 set fab_shift [shift_latency fab]
 set stage_delay 0.0

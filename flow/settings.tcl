@@ -68,6 +68,7 @@ set sram_lead_tolerance_ps 10
 # estimates (r13)
 set scan_feed_drift_ps 60
 set scan_feed_tolerance_ps 20
+set scan_feed_buffer BUFx12f_ASAP7_75t_L
 # one delay buffer at the fab_clk mux, as the shift ECO round reads it before the buffer is routed: two
 # stages added 50.5 ps on the r13 database
 set scan_trim_stage_ps 25
