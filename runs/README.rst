@@ -154,3 +154,11 @@ Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 2,161 (router, sixth iteration)
      - not measured
+   * - r17_route_hot_spot
+     - 5_3_route, stopped in the router's second pass
+     - 25.9 (global route, func)
+     - 0.0 (global route, func)
+     - 0.8 (global route, shift)
+     - 0
+     - 25,761 (router, first pass)
+     - not measured
