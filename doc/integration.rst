@@ -4,11 +4,12 @@ Integration notes
 Pitangor-OCM is handed to the chip as a hardened flat block with 14 SRAM
 macros, on a die of 215.1 x 144.7 um (r15). It has a functional mode (func)
 and a scan shift mode (shift). Signals are routed on M2 to M7, and M8 and M9
-carry only the supply. The block is not signed off. Its open item that
-concerns the chip is the slew at the fast corner on 16 inputs inside the block,
-which leaves the timing at every port met.
+carry only the supply. The block is not signed off. Its open item in run r18
+is shift hold at the fast corner at the xc_in ports, 105 endpoints short by at
+most 7.1 ps.
 
-The figures are from run r15, whose final stages ran on commit b0f0ca5.
+The figures are from run r15, whose final stages ran on commit b0f0ca5, and
+the pin order is that of run r18, whose die and pins are the same.
 Figures that rest on the SRAM views are estimates, because the kit gives those
 views at the typical corner only.
 

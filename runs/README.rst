@@ -162,3 +162,11 @@ Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 25,761 (router, first pass)
      - not measured
+   * - r18_xc_shift_feed
+     - 6_final with both ECO rounds and the VT swap stage, GDS, views, sign-off (14 OpenROAD threads)
+     - 14.6 (sign-off, SS func)
+     - 0.0 (sign-off, SS func)
+     - -7.1 (sign-off, FF shift)
+     - 0
+     - 0 (router)
+     - not yet read
