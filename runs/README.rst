@@ -169,4 +169,4 @@ Figures that rest on the typical-only SRAM views are estimates.
      - -7.1 (sign-off, FF shift)
      - 0
      - 0 (router)
-     - not yet read
+     - 9,954

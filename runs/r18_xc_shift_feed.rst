@@ -34,12 +34,12 @@ Step                          Ends at     Result
 ============================  ==========  ===============================================================
 synthesis to placement        00:37       59,644 cells at synthesis, placement identical to r17
 clock trees, func and shift   00:49       4,804 func hold buffers; xc_clk 437.6 ps against core 411.3 ps
-global routing, both modes    01:01       no overflow, 25.21%; func +25.5 / +9.4 ps, 83 shift hold buffers
+global routing, both modes    01:01       no overflow; func +25.5 / +9.4 ps; 83 shift hold buffers
 detailed routing              01:41       no marker after 7 iterations
 func ECO round                02:23       8 slew nets with 9 buffers, 199 hold buffers, new route clean
 shift ECO round               03:30       543 hold buffers, new route clean after 14 iterations
 VT swaps, final, GDS, views   03:47       14 swaps, setup +5.1 to +14.6 ps on the flow's extraction
-sign-off command              running     see below
+sign-off command              04:32       SIGNOFF FAIL, 25 passed; failed: slack, electrical, goals
 ============================  ==========  ===============================================================
 
 On the routed wires the func ECO round read setup +2.0 ps and hold +0.8 ps, and repaired setup to
@@ -60,10 +60,20 @@ route took 17 ps of that at the xc_in ports:
      0.2671 ^ u_passthrough.entry[355]$_SDFF_PP0_/CLK
      0.2803   data required time
 
-The sign-off command passed lock, placement, size, structure, grid, design, crossings, lvs,
-parasitics, equiv, corners, bench (19 of 19, throughput 128.00 Gb/s, event latency 22 cycles),
-routing, coverage and macros. electrical failed only on the two pending rows of the FF slew, which
-no longer fail (remove the row), and slack failed only on shift hold at FF.
+The sign-off command ran for 45 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL pitangor_ocm (not signed off): 25 passed; failed: slack, electrical, goals
+   fail hold/shift/FF: -0.007139 ns (at least 0), xc_in[355] to u_passthrough.entry[355]$_SDFF_PP0_/D
+   fail pending/slew/func/FF: nothing fails under the pending row ...: remove the row
+   fail pending/slew/shift/FF: nothing fails under the pending row ...: remove the row
+   fail pending/bench_event_latency_cycles: nothing fails under the pending row ...: remove the row
+
+electrical and goals failed only on the pending rows of r15, whose misses are gone (FF slew met, event
+latency 22 cycles at 128.00 Gb/s), so those rows are removed and shift hold at FF is listed. With the
+rows brought up to date the verdict is SIGNOFF OPEN with one open item. Static IR drop read 2.38% on
+VDD and 2.15% on VSS, cell area 9,953.8 um2 and power 145.85 mW.
 
 ===============  ==========  =====================================================================
 Check            Slack       Path
@@ -78,16 +88,27 @@ hold, shift TT   +3.7 ps     xc_in[355] to u_passthrough.entry[355]/D
 hold, shift FF   -7.1 ps     xc_in[355] to u_passthrough.entry[355]/D
 ===============  ==========  =====================================================================
 
-=====================================  ==============  ==============
+=====================================  ==============  ====================
 Figure                                 r15             r18
-=====================================  ==============  ==============
+=====================================  ==============  ====================
 setup at SS, func                      +18.6 ps        +14.6 ps
 hold, worst                            +9.6 ps (FF)    -7.1 ps (FF, shift)
 slew pins over                         16 at FF only   none
 router markers                         0               0
 event latency, worst                   23 cycles       22 cycles
 shift hold buffers at global routing   not recorded    83 (891 in r17)
-=====================================  ==============  ==============
+cell area                              9,994 um2       9,954 um2
+power                                  145.5 mW        145.9 mW
+static IR drop, VDD                    2.39%           2.38%
+=====================================  ==============  ====================
+
+The own checks passed: four-state (0 unknowns in 2,826 core cycles), scan shift (0 errors over the 16
+chains of 10,270 flops), and the targets script with core_clk insertion 343.3 ps, core_clk skew 63.7 ps,
+dmx_clk 317.2 ps and 32.7 ps, xc_clk 227.3 ps and 15.8 ps, 27.5 ps at the dmx to core crossing, shift
+skew 63.7 ps, hold buffers 4.4% of cell area and SLVT 0.8% of cells. core_clk insertion is 6.7 ps inside
+its limit, less than the 10 ps margin that the flow aims at (323.2 ps in r15), and its rise from r15 has
+not been traced. The failing cases of the scan shift and targets scripts and the hold report had not
+been read when this record was written.
 
 Next
 ----
