@@ -19,6 +19,9 @@ gds: $(BUILD)/6_final.gds
 views: $(BUILD)/views/.done
 
 # run-time copies of the kit's Liberty: unpacked, and one SRAM view named for each corner
+# The clock gates' output arcs carry the condition ENA + !ENA * SE, which OpenSTA takes as false with SE
+# held at 1, so in shift the registers behind every gate lose their clock and drop out of the mean clock
+# arrival that the port budgets refer to. The condition is left out, as the sign-off command does.
 LIB := build/flow/lib
 
 $(LIB)/.done:
@@ -26,7 +29,7 @@ $(LIB)/.done:
 	for file in $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_[SFT][SFT]_nldm_2*.lib*; do \
 	  case $$file in *SIMPLE_RVT_FF_nldm_250407*) continue ;; esac; \
 	  name=$$(basename $$file .gz); \
-	  case $$file in *.gz) zcat $$file > $(LIB)/$$name ;; *) cp $$file $(LIB)/$$name ;; esac; \
+	  zcat -f $$file | sed '/when : "(ENA) + (!ENA \* SE)";/d' > $(LIB)/$$name; \
 	done
 	for macro in fakeregfile_128x64 fakeram7_64x256 fakeram7_256x32; do \
 	  for corner in ss ff tt; do \
@@ -75,8 +78,9 @@ $(BUILD)/5_3_route.odb: $(BUILD)/5_2_grt_shift.odb flow/detail_route.tcl $(COMMO
 	$(OPENROAD) flow/detail_route.tcl > $(BUILD)/logs/5_3_route.log 2>&1
 
 # ECO rounds on the routed database: func setup and hold, then shift hold, each on extracted parasitics,
-# then threshold voltage swaps for func setup on the final wires
-eco: $(BUILD)/5_6_eco_vt.odb
+# then threshold voltage swaps for func setup on the final wires, and last a hold round in each mode
+# that acts only on a miss
+eco: $(BUILD)/5_8_eco_hold_func.odb
 
 $(BUILD)/5_4_eco.odb: $(BUILD)/5_3_route.odb flow/eco.tcl flow/clock_chain.tcl flow/shift_enable.tcl $(COMMON) $(CONSTRAINTS)
 	ECO_MODE=func ECO_START=5_3_route ECO_STAGE=5_4_eco $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/5_4_eco.log 2>&1
@@ -88,7 +92,15 @@ $(BUILD)/5_6_eco_vt.odb: $(BUILD)/5_5_eco_shift.odb flow/eco_vt.tcl flow/eco_vt_
 	$(OPENROAD) flow/eco_vt.tcl > $(BUILD)/logs/5_6_eco_vt.log 2>&1
 	$(OPENROAD) flow/eco_vt_apply.tcl > $(BUILD)/logs/5_6_eco_vt_apply.log 2>&1
 
-$(BUILD)/6_final.odb: $(BUILD)/5_6_eco_vt.odb flow/final.tcl $(COMMON) $(CONSTRAINTS)
+$(BUILD)/5_7_eco_hold_shift.odb: $(BUILD)/5_6_eco_vt.odb flow/eco.tcl flow/shift_enable.tcl $(COMMON) $(CONSTRAINTS)
+	ECO_MODE=shift ECO_START=5_6_eco_vt ECO_STAGE=5_7_eco_hold_shift ECO_REPAIR=hold \
+	  $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/5_7_eco_hold_shift.log 2>&1
+
+$(BUILD)/5_8_eco_hold_func.odb: $(BUILD)/5_7_eco_hold_shift.odb flow/eco.tcl $(COMMON) $(CONSTRAINTS)
+	ECO_MODE=func ECO_START=5_7_eco_hold_shift ECO_STAGE=5_8_eco_hold_func ECO_REPAIR=hold \
+	  $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/5_8_eco_hold_func.log 2>&1
+
+$(BUILD)/6_final.odb: $(BUILD)/5_8_eco_hold_func.odb flow/final.tcl $(COMMON) $(CONSTRAINTS)
 	$(OPENROAD) flow/final.tcl > $(BUILD)/logs/6_final.log 2>&1
 
 # GDS: the DEF streamed by KLayout with the kit's cell layouts merged in. The fakeram macros have

@@ -2,12 +2,9 @@ source flow/open.tcl
 set mode $::env(ECO_MODE)
 set start $::env(ECO_START)
 set stage $::env(ECO_STAGE)
+set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "full"}]
+set margin [expr {$repair eq "hold" ? $final_hold_margin_ps : $hold_margin_ps}]
 read_db $build/$start.odb
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
-if {$mode eq "shift"} {
-  source flow/shift_enable.tcl
-}
 source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $clock_routing_layers -]
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
@@ -22,8 +19,25 @@ write_spef $build/${stage}_before.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $build/${stage}_before.spef
 }
+
+# The constraints come after the parasitics, as in the sign-off command. The port budgets refer to the
+# register nearest the mean clock arrival, which is chosen as the SDC is read. Chosen on unloaded wires and
+# without the registers behind the clock gates (see the Makefile), it put shift hold at the xc_in ports
+# 12.5 ps better than the command read it (r18).
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+if {$mode eq "shift"} {
+  source flow/shift_enable.tcl
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# The last rounds act only on a hold miss, since each new route moves hold by a few picoseconds.
+if {$repair eq "hold" && [worst_slack -min] >= 0} {
+  puts "eco: no hold miss"
+  write_db $build/$stage.odb
+  exit
+}
 
 # cells with their masters and places, to tell which ones a round added, resized or moved
 proc cell_places {} {
@@ -42,7 +56,7 @@ remove_fillers
 set before [cell_places]
 global_route -start_incremental
 
-if {$mode eq "func"} {
+if {$repair eq "full" && $mode eq "func"} {
   # The scan_en and scan_mode nets were last repaired on placement estimates, and their routed wires
   # left 142 pins over the slew limit at SS (r13). They are repaired again here, with their case analysis
   # lifted, and with a margin for the wires of the new buffers.
@@ -53,7 +67,7 @@ if {$mode eq "func"} {
   repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal
 }
 
-if {$mode eq "shift"} {
+if {$repair eq "full" && $mode eq "shift"} {
   # scan_clk feed trim
   # The fab_clk feed was balanced on placement estimates. Here its registers are brought back to the
   # core_clk registers' mean on the routed wires, before hold is repaired. The trim stages sit at the mux,
@@ -70,7 +84,7 @@ if {$mode eq "shift"} {
   puts [format "scan feed: core %.1f ps, fab %.1f ps after the trim" [shift_latency core] [shift_latency fab]]
 }
 
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_timing -hold -hold_margin $margin
 
 # Only the cells that the repairs added or resized are legalized. Every other cell is locked in place,
 # so that its wires stay as they were timed.
@@ -101,7 +115,9 @@ if {$after eq $before} {
 # The whole design is routed again, globally and then in detail. Keeping the wires of the untouched nets
 # and routing only the touched ones stopped the detailed router on unconnected nets twice (trials on r13,
 # "checkConnectivity break, net xc_in[88]"), with guides from the incremental route and with guides from
-# a full one. The new route took 8 ps of FF hold in func (r13), within the hold margin of the round.
+# a full one. With the guides of the untouched nets cleared, the router kept their wires but reported
+# 2.7 million markers in its first pass for 184 hold buffers (trial on r18). The new route took 8 ps of
+# FF hold in func (r13) and about 4 ps at the xc_in ports in shift (r18).
 global_route -congestion_report_file $build/reports/${stage}_congestion.rpt
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {

@@ -1,7 +1,5 @@
 source flow/open.tcl
 read_db $build/5_5_eco_shift.odb
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 
 # parasitics of the final wires
@@ -11,6 +9,10 @@ write_spef $build/5_6_eco_vt_before.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $build/5_6_eco_vt_before.spef
 }
+
+# constraints after the parasitics, as in the ECO rounds
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -1,5 +1,5 @@
 source flow/open.tcl
-read_db $build/5_6_eco_vt.odb
+read_db $build/5_8_eco_hold_func.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 

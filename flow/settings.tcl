@@ -42,6 +42,8 @@ set max_fanout 32
 # keep these margins.
 set setup_margin_ps 25
 set hold_margin_ps 10
+# The last hold rounds act only on a miss. Their new route took about 4 ps at the xc_in ports (r18).
+set final_hold_margin_ps 8
 set eco_slew_margin_pct 10
 set port_buffer BUFx4_ASAP7_75t_L
 set tie_separation_um 5

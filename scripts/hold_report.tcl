@@ -29,9 +29,10 @@ foreach macro $macros {
 read_db $database
 set block [ord::get_db_block]
 
+# parasitics before the constraints, as in the sign-off command
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
-read_spef $spef
 
 # In shift, scan_en held at 1 stops OpenSTA at every clock gate, whose SE pin it reaches. The constant
 # is moved to the SE pins of the registers, as in the targets script, so the gated trees are timed.
