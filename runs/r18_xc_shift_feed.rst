@@ -1,7 +1,7 @@
 Closure run with the faster xc_clk shift feed and FF parasitics in the ECO rounds
 =================================================================================
 
-This run is ``make signoff`` in a fresh clone of commit 1fb6a80 with an empty build folder, on 14
+This run is ``make signoff`` in a fresh clone of commit 9c830db with an empty build folder, on 14
 OpenROAD threads and 14 sign-off jobs (``THREADS=14 SIGNOFF_JOBS=14``). Its RTL carries commit 1735b99.
 The stages up to global routing, and the detailed router's first pass, gave the same databases and
 counts at 7 and 8 threads in r17, so the thread count serves here only to shorten the run. A detailed
