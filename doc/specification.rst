@@ -14,15 +14,15 @@ Interface document.
 Clocks and modes
 ----------------
 
-=========  ==========  =================  =====================================================
+=========  ==========  =================  =========================================================
 Clock      Period      Setup uncertainty  Source and relation
-=========  ==========  =================  =====================================================
+=========  ==========  =================  =========================================================
 core_clk   1.000 ns    30 ps              chip PLL, main clock
 dmx_clk    2.000 ns    60 ps              same PLL divided by 2, rising edges aligned with core_clk
 xc_clk     0.90909 ns  27.3 ps            cross-connect PLL, asynchronous, pass-through only
 fab_clk    4.000 ns    120 ps             chip fabric, asynchronous, AHB-Lite
 scan_clk   10.000 ns   300 ps             test port, shift mode only
-=========  ==========  =================  =====================================================
+=========  ==========  =================  =========================================================
 
 Hold uncertainty is 8 ps on every clock. On-chip variation is taken as 5% early
 and late on cells and nets, and 10% on the SRAMs, whose timing views are
@@ -32,10 +32,10 @@ them and the core is a synchronizer or a qualified handshake with a bounded
 delay of 1.0 ns.
 
 Each of the four functional clocks enters through a static test mux at its
-root. scan_mode selects scan_clk on all four. It changes only while every
-clock is stopped, so the two clocks of a root are never live together and an
-ordinary mux built from kit cells is correct there. In the func mode the
-constraints hold scan_mode and scan_en at 0 and define the four functional
+root. scan_mode selects scan_clk on all four. Because scan_mode changes only
+while every clock is stopped, the two clocks of a root are not live together,
+and an ordinary mux built from kit cells can be used there. In the func mode
+the constraints hold scan_mode and scan_en at 0 and define the four functional
 clocks. In the shift mode they hold both at 1 and define scan_clk alone, which
 then reaches all four trees. No generated clock is created.
 
@@ -50,15 +50,15 @@ balanced.
 In shift the four trees form one scan_clk domain, so the 80 ps skew limit holds
 across all of them. The scan_clk feed of the fab_clk mux is delayed ahead of
 the mux by the difference to the core tree, so that functional insertion delay
-is unchanged. The xc_clk mux stands in the north-east corner, and its scan_clk
-feed from the south edge is long enough that it needs no delay. A scan chain
-that changes root passes a lockup latch.
+is unchanged. The xc_clk mux is placed in the north-east corner, and its
+scan_clk feed from the south edge is long enough that it needs no delay. A scan
+chain that changes root passes a lockup latch.
 
 Resets
 ------
 
-Each functional domain has its own asynchronous active-low reset port and its
-own synchronizer. The port clears a two-flop synchronizer asynchronously, and
+Each functional domain has a separate asynchronous active-low reset port and
+synchronizer. The port clears a two-flop synchronizer asynchronously, and
 two plain flops follow it, so that the reset reaches the domain's logic timed
 to the clock in both directions. The logic therefore enters reset on the third
 clock edge after the port falls and runs again from the fifth edge after it
@@ -74,12 +74,12 @@ release. The synchronizer flops of such inputs have no reset.
 Data flow
 ---------
 
-Words enter on dmx_clk at the west edge, are registered there, and are captured
-on core_clk flop to flop with no logic between, 266 bits in all. A toggle in the
-demapper domain marks each new pair, and the core side writes the two words
+Words enter on dmx_clk at the west edge and are registered there. The 266 bits
+are then captured on core_clk flop to flop with no logic between. A toggle in
+the demapper domain marks each new pair, and the core side writes the two words
 into the client's queue region on two core cycles. The queues are four banks of
-two 128x64 two-port SRAMs, 512 words of 128 bits, with one write and one read
-per cycle.
+two 128x64 two-port SRAMs. Together they hold 512 words of 128 bits and take
+one write and one read per cycle.
 
 The scheduler drains one client per burst of up to 16 words, one word per core
 cycle, into the drain pipeline. Two working register sets hold the context of
@@ -98,9 +98,9 @@ Drain pipeline
 
 A word issued by the scheduler in cycle t is held by register Sn in cycle t+n.
 
-========  ===================================================  ==========================
+========  ===================================================  ==================================
 Register  Content                                              Context used by the logic after it
-========  ===================================================  ==========================
+========  ===================================================  ==================================
 S0        issue (client, set) and the queue read address       .
 S1        SRAM outputs (the macros' own read registers)        .
 S2        queue read data, registered straight from the SRAMs  .
@@ -111,14 +111,14 @@ S6        descrambled word                                     syndromes, BIP
 S7        lane flags, BIP result, SM bytes                     .
 S8        frame record assembly                                .
 S9        evt_valid and evt_record at the port                 .
-========  ===================================================  ==========================
+========  ===================================================  ==================================
 
-The queue's address register is loaded from the scheduler's next issue, in
-the same edge as S0, so the SRAM outputs can be registered directly and the
-word still reaches S3 three cycles after its issue. The record of a frame
-therefore leaves nine cycles after the issue of the word that holds the frame's
-last byte. The record path has no arbitration, so these nine cycles hold under
-any traffic, and an assertion in the drain checks that the word reaches S7
+The queue's address register is loaded from the scheduler's next issue on
+the same edge as S0. The SRAM outputs can therefore be registered directly,
+and the word still reaches S3 three cycles after its issue. The record of a
+frame leaves nine cycles after the issue of the word that holds the frame's
+last byte. Because the record path has no arbitration, these nine cycles hold
+under any traffic. An assertion in the drain checks that the word reaches S7
 exactly seven cycles after its issue. The ingress registers, the queue write,
 the scheduler and any context load take the rest of the event latency.
 
@@ -150,14 +150,14 @@ cycles from the swap start to phase 10.
 Context swap
 ~~~~~~~~~~~~
 
-The context of one client is 2,235 bits (control fields of 187 bits, and
-2,048 syndrome bits). The store is two 64x256 single-port SRAMs side by side,
-64 rows of 512 bits, with five rows per client. Row 0 of a client holds the
-control fields, and rows 1 to 4 hold four lanes of syndromes each.
+The context of one client is 2,235 bits (control fields of 187 bits, and 2,048
+syndrome bits). The store is two 64x256 single-port SRAMs side by side, which
+form 64 rows of 512 bits, and each client takes five rows. Row 0 of a client
+holds the control fields, and rows 1 to 4 hold four lanes of syndromes each.
 
 Let E be the cycle in which the last word of a set's old burst is issued. The
-control fields are final once that word has passed stage 6, and the syndromes
-too. The store is written and then read in ten consecutive cycles.
+control fields and the syndromes are final once that word has passed stage 6.
+The store is written and then read in ten consecutive cycles.
 
 ==========  ==========================================================
 Cycle       Store access
@@ -197,8 +197,8 @@ Scheduler
 
 The scheduler picks the next burst one burst ahead, so the swap of the idle set
 can start at once. Eligibility and burst length count only unclaimed words,
-the queued words less those already granted to bursts that have not been
-issued. A client with 16 or more unclaimed words is eligible, and eligible
+which are the queued words less those already granted to bursts that have not
+been issued. A client with 16 or more unclaimed words is eligible, and eligible
 clients are served round robin. When none is eligible, the client with the
 most unclaimed words is drained in a shorter burst. A shorter burst stalls the
 next one until its set is ready. The same client continues without a swap.
@@ -237,8 +237,8 @@ through a two-flop synchronizer. The core side decides the response, performs
 the access and raises the acknowledge with an error bit and the read data,
 which stay until the request falls. The fabric side then ends the transfer with
 OKAY or with the two-cycle ERROR response, lowers the request, and waits for
-the acknowledge to fall before it accepts the next request. The core side keeps
-answering while its domain is in reset or clearing its memories, with ERROR, so
+the acknowledge to fall before it accepts the next request. While its domain is
+in reset or clearing its memories, the core side keeps answering with ERROR, so
 that an access never waits for the end of a core reset. A small response stage
 on the fabric side answers every transfer with ERROR while the fabric domain is
 in reset.
@@ -286,20 +286,22 @@ write-back of every field.
 Floorplan
 ---------
 
-The core is sized from the synthesized scan netlist at 52% utilization, cells
-and macros over the core, with a 3:2 aspect. The first scan netlist (r01) had
-8,612 um2 of cells against the 6,764 um2 of the SRAMs, which gives a core of
-210.8 x 140.4 um inside a die of 215.1 x 144.7 um, with columns 52.7, 105.4
-and 52.7 um wide. The eight queue SRAMs stand in
-the west column, four flush with the north edge and four with the south edge,
-in mirrored pairs whose pin edges face a shared channel. The two context SRAMs
-stand in the middle column, CTX0 flush north and CTX1 flush south, with the
-working sets and the syndrome logic between them. The TTI and counter SRAMs
-stand in the east column, the received TTI and live counters to the north.
-Each channel in front of SRAM pins is sized for five hold buffers per input of
-both macros that face it, at half fill, plus a 1 um halo. This gives 7.6 um
-between the queue SRAMs and 3.9 um between the TTI and counter SRAMs (r01). Soft blockages keep
-logic out of the channel mouths.
+The core is sized from the synthesized scan netlist so that cells and macros
+fill 52% of it, with a 3:2 aspect. The first scan netlist (r01) had 8,612 um2
+of cells against the 6,764 um2 of the SRAMs, which gives a core of
+210.8 x 140.4 um inside a die of 215.1 x 144.7 um. The core is divided into
+columns 52.7, 105.4 and 52.7 um wide.
+
+The eight queue SRAMs are placed in the west column, four flush with the north
+edge and four with the south edge, in mirrored pairs whose pin edges face a
+shared channel. The two context SRAMs are placed in the middle column, CTX0
+flush north and CTX1 flush south, with the working sets and the syndrome logic
+between them. The TTI and counter SRAMs are placed in the east column, with the
+received TTI and live counters to the north. Each channel in front of SRAM pins
+is sized for five hold buffers per input of both macros that face it, at half
+fill, plus a 1 um halo. This gives 7.6 um between the queue SRAMs and 3.9 um
+between the TTI and counter SRAMs (r01). Soft blockages keep logic out of the
+channel mouths.
 
 The demapper pins are on the west edge, beside core_clk and dmx_clk. xc_in is
 on the north edge and xc_out on the south edge over the east column, in the
