@@ -1,17 +1,17 @@
 Interface
 =========
 
-Pitangor-OCM meets the chip in five clock domains, with the demapper ingress
-on dmx_clk, the event record on core_clk, the AHB-Lite slave on fab_clk, the
+Pitangor-OCM connects to the chip in five clock domains. The demapper ingress
+is on dmx_clk, the event record on core_clk, the AHB-Lite slave on fab_clk, the
 cross-connect pass-through on xc_clk and the scan port on scan_clk. The
 structure behind the ports is described in the Specification.
 
 Ports
 -----
 
-======================  =====  =========  ===================================================
+======================  =====  =========  ==============================================================
 Port                    Dir    Clock      Function
-======================  =====  =========  ===================================================
+======================  =====  =========  ==============================================================
 core_clk                in     .          core clock, 1.000 GHz
 dmx_clk                 in     .          demapper clock, 500 MHz, rising edges on core_clk rising edges
 xc_clk                  in     .          cross-connect clock, 1.100 GHz, asynchronous
@@ -43,7 +43,7 @@ scan_mode               in     static     selects scan_clk on every clock root
 scan_en                 in     scan_clk   scan shift enable
 scan_in[15:0]           in     scan_clk   scan chain inputs
 scan_out[15:0]          out    scan_clk   scan chain outputs, low outside scan_mode
-======================  =====  =========  ===================================================
+======================  =====  =========  ==============================================================
 
 In functional operation scan_mode and scan_en are held low.
 
@@ -102,7 +102,7 @@ sync        The FAS is checked at every frame start. A frame whose FAS does not
 The FAS check compares all six bytes. After a presync miss or an
 out-of-frame the search starts again with the client's next word. After a
 restart or core reset every client is in hunt. Note that the search takes the
-FAS wherever it lies, also across the boundary between two words of the
+FAS wherever it lies, including across the boundary between two words of the
 client.
 
 Descrambling
@@ -165,21 +165,21 @@ since the client last entered presync. The check counts the differing bits
 Trail trace
 ~~~~~~~~~~~
 
-The TTI is checked only while the client is in sync and in multiframe. The
-byte of a frame is byte (received MFAS mod 64) of the trace. A multiframe is
+The TTI is checked only while the client is in sync and in multiframe. The byte
+of a frame is byte (received MFAS mod 64) of the trace. A multiframe is
 complete when the indices 0 to 63 arrive in order, each in a frame received in
-sync and in multiframe. Each TTI byte
-is stored in the received TTI memory of the client and compared with the byte
-stored there one multiframe earlier. A complete multiframe that equals the one
-before it raises the match count by one, and any other complete multiframe
-sets it to zero. When the match count reaches two, three identical complete
-multiframes have been received, and the received TTI is accepted. It is copied
-to the accepted TTI memory, and the tti_accepted bit of that frame's record is
-set. The match count then stays at two until a multiframe differs. The first
-complete multiframe after the check starts (after a restart, core reset, or a
-loss of sync or multiframe) only fills the received TTI memory and sets the
-match count to zero. A complete multiframe that differs from the one before it
-sets the tti_unstable bit of its last frame's record.
+sync and in multiframe. Each TTI byte is stored in the received TTI memory of
+the client and compared with the byte stored there one multiframe earlier. A
+complete multiframe that equals the one before it raises the match count by
+one, and any other complete multiframe sets it to zero. When the match count
+reaches two, three identical complete multiframes have been received, and the
+received TTI is accepted. It is copied to the accepted TTI memory, and the
+tti_accepted bit of that frame's record is set. The match count then stays at
+two until a multiframe differs. The first complete multiframe after the check
+starts (after a restart, core reset, or a loss of sync or multiframe) only
+fills the received TTI memory and sets the match count to zero. A complete
+multiframe that differs from the one before it sets the tti_unstable bit of its
+last frame's record.
 
 Event record
 ~~~~~~~~~~~~
@@ -190,9 +190,9 @@ when out-of-frame is declared, for the frame whose FAS was the fifth miss. The
 record's fields belong to the frame that ends, or for the out-of-frame record
 to the frame that was lost.
 
-=======  ===================  ===========================================================
+=======  ===================  =======================================================================
 Bits     Field                Meaning
-=======  ===================  ===========================================================
+=======  ===================  =======================================================================
 31:28    client               client number
 27:21    fec_errored          errored codewords in the rows of this frame (0 to 64)
 20:17    bip_errors           BIP-8 bits in error, 0 when the check was not made
@@ -205,7 +205,7 @@ Bits     Field                Meaning
 7        tti_accepted         a TTI was accepted at the end of this frame's multiframe
 6        tti_unstable         this frame ended a complete multiframe that differs from the one before
 5:0      mfas                 MFAS of this frame, bits 5 to 0
-=======  ===================  ===========================================================
+=======  ===================  =======================================================================
 
 In the out-of-frame record fec_errored, bip_errors, bei_biae, bdi, iae,
 tti_accepted and tti_unstable are zero, fas_error, out_of_frame and
@@ -227,9 +227,9 @@ Counters
 Every record updates the 16 live counters of its client. All counters are 32
 bits and wrap. Software reads them through the AHB map.
 
-=====  ========================  ========================================================
+=====  ========================  ===========================================================================
 Index  Counter                   Increment per record
-=====  ========================  ========================================================
+=====  ========================  ===========================================================================
 0      FRAMES                    1
 1      FEC_ERRORED_CODEWORDS     fec_errored
 2      FEC_ERRORED_FRAMES        1 when fec_errored is not 0
@@ -246,7 +246,7 @@ Index  Counter                   Increment per record
 13     TTI_ACCEPTS               tti_accepted
 14     TTI_UNSTABLE              tti_unstable
 15     DEFECT_FRAMES             1 when any of fas_error, out_of_frame, out_of_multiframe, bdi or iae is set
-=====  ========================  ========================================================
+=====  ========================  ===========================================================================
 
 A counter reflects a record within 64 core_clk cycles of the record leaving at
 evt_record, unless a snapshot copy is running, which can delay it by 200
@@ -287,9 +287,9 @@ A transfer gets ERROR when any of these holds:
 Register map
 ~~~~~~~~~~~~
 
-======================  ===================  ======  =========================================================
+======================  ===================  ======  ===========================================================
 Address                 Name                 Access  Content
-======================  ===================  ======  =========================================================
+======================  ===================  ======  ===========================================================
 0x000                   ID                   RO      0x4F434D31
 0x004                   CONTROL              RW      bit 0 OTU4: one OTU4 client when 1, ten OTU2 clients when 0
 0x008                   CLIENT_ENABLE        RW      bits 9:0, one enable per client
@@ -303,7 +303,7 @@ Address                 Name                 Access  Content
 0x800 + 64c + 4k        SNAPSHOT             RO      snapshot counter k of client c
 0xC00 + 64c + 4w        RECEIVED_TTI         RO      received TTI bytes 4w to 4w + 3 of client c
 0x1000 + 64c + 4w       ACCEPTED_TTI         RO      accepted TTI bytes 4w to 4w + 3 of client c
-======================  ===================  ======  =========================================================
+======================  ===================  ======  ===========================================================
 
 Unused register bits read as zero and ignore writes. In the TTI windows byte
 4w is in bits [31:24] and byte 4w + 3 in bits [7:0]. READY is set once the
@@ -349,6 +349,12 @@ AHB access against core reset                       See Resets. The response alw
 two AHB transfers                                   One at a time and in order. The second waits for the first.
 ==================================================  ====================================================================
 
+Cross-connect pass-through
+--------------------------
+
+xc_out is xc_in delayed by exactly two xc_clk cycles, bit for bit, registered at
+entry and at exit.
+
 Resets
 ------
 
@@ -359,9 +365,9 @@ the fifth rising edge after the port rises, which is the first edge at which
 the logic runs. Between the port and those edges the domain keeps its
 previous behaviour. The other domains keep running.
 
-==========  ========================================================================================
+==========  =========================================================================================
 Reset       Behaviour of the domain in reset, and after it
-==========  ========================================================================================
+==========  =========================================================================================
 core_rst_n  Queues, contexts, registers and drop counters are cleared, CLIENT_ENABLE and CONTROL are
             zero, and evt_valid is low. After reset the counter and TTI memories are cleared in 256
             cycles, and READY is set at the end. Until then ingress words are dropped without being
@@ -376,7 +382,7 @@ fab_rst_n   Every transfer started while the fabric domain is in reset is answer
             no effect, ahb_hreadyout is high when no response is due, and register contents are kept.
             A transfer that was waiting for the core domain when the fabric reset began is answered
             with ERROR. If it was a write, it may have been applied.
-==========  ========================================================================================
+==========  =========================================================================================
 
 A core reset does not wait for an AHB request in flight. A request that the
 core domain has answered keeps that answer through a core reset. A request that
@@ -384,10 +390,4 @@ the core domain had not answered when its reset began is answered with ERROR
 and not applied. The core domain answers requests with ERROR while it is in
 reset, so an access never waits for the end of a core reset.
 
-The block must be reset, every domain, after any time in scan_mode.
-
-Cross-connect pass-through
---------------------------
-
-xc_out is xc_in delayed by exactly two xc_clk cycles, bit for bit, registered at
-entry and at exit.
+Every domain of the block must be reset after any time in scan_mode.
