@@ -13,9 +13,9 @@ pass-through in every xc_clk cycle of every run.
 Runs
 ----
 
-==================  ==========================================================
+==================  ============================================================
 Run                 Content
-==================  ==========================================================
+==================  ============================================================
 test=workload       ten OTU2 clients at two words per dmx_clk cycle, throughput
                     and event latency figures
 test=otu4           one OTU4 client through three multiframes, TTI acceptance,
@@ -38,18 +38,18 @@ test=swap           next client held by a set, short bursts, re-enable in a
 test=line_rate      ten OTU2 clients at 10.709 Gb/s each, mostly short bursts
 test=snapshot       reads straddling the snapshot copy, generation counts
 test=frame_search   a FAS right behind a missed one
-==================  ==========================================================
+==================  ============================================================
 
 The throughput figure is taken from the words accepted without loss over a
 steady window of 40,000 cycles, since the drain is not visible at the ports.
-The latency figure is counted at the ports as the interface document defines
-it. After the traffic of test=workload stops, 40 probes take one frame of each
-client in each of four cases. The frame's last word meets empty queues and an
-idle drain, and is offered alone as word 0 or word 1 of its pair. Its client is
-either still held by a working set or was moved to the context store just
-before, by one word each of the next two clients. The probes of one case must
-agree, and the figure is the worst of all probes. Run test=workload measured
-these delays:
+The latency figure is counted at the ports as the Interface document (Event
+record) defines it. After the traffic of test=workload stops, 40 probes take
+one frame of each client in each of four cases. The frame's last word meets
+empty queues and an idle drain, and is offered alone as word 0 or word 1 of its
+pair. Its client is either still held by a working set or was moved to the
+context store just before, by one word each of the next two clients. The probes
+of one case must agree, and the figure is the worst of all probes. Run
+test=workload measured these delays:
 
 ==============  ======================  ======
 Last word       Client context          Cycles
@@ -66,8 +66,8 @@ after them. Every record is also checked against a bound of 3,000 cycles from
 the same dmx_clk edge. The bound allows for queue waits under any traffic, so
 it catches a lost record rather than a late one.
 
-Known misses
-------------
+Coverage and mutants
+--------------------
 
 In runs r08 and r12 the sign-off function check (lock, design, bench, mutants
 and coverage) caught 28 of the 30 mutants drawn over all modules and 16 of the
@@ -82,7 +82,7 @@ Surviving mutant            Reason
 ==========================  ====================================================
 core reset synchronizer,    The core logic leaves reset at the fourth edge after
 first stage stuck at 1      core_rst_n rises instead of the fifth, so the memory
-                            sweep and READY end one cycle early. The interface
+                            sweep and READY end one cycle early. The Interface
                             document gives the edges inside the core domain but
                             no latency from the AHB, demapper or pm_tick ports
                             into it, and fab_clk and pm_tick are asynchronous.
@@ -123,7 +123,7 @@ The last three change nothing at any port, but the proof of the sign-off
 command does not finish within its time limit. The check that catches a wrong
 fill count after a restart (test=overflow) depends on scheduler timing. Only
 about 3 of the 48 restarts of that run let the region fill beyond 44 words, so
-a change of the scheduler's timing can leave that check without reach.
+a change of the scheduler's timing can leave that check unexercised.
 
 No run covers a write, rather than a read, caught by a fabric reset while it
 waits for the core domain, nor the exact cycle of READY. The scan mode is
