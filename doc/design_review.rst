@@ -2,11 +2,10 @@ Design review
 =============
 
 The specification was reviewed before design work, from the requirements and
-the specification alone. Each row is a failing case worked through the
-specification, with its severity, the fix that the specification took, and
-the bench run or flow run that covers it. Bench runs are named by their
-plusargs in design.json. Cases S1 to S5 come from a second reading, and S6 from the latency probes of
-the bench.
+the specification alone. Each case below was worked through the specification,
+which then took its fix. Cases S1 to S5 come from a second reading, and S6
+from the latency probes of the bench. Bench runs are named by their plusargs
+in design.json.
 
 .. list-table::
    :header-rows: 1
@@ -41,19 +40,21 @@ the bench.
        first counter read after the sweep), and the four-state Icarus run
        after reset.
    * - R3
-     - A middle third of a 210 um core held about 5,600 um2 of working sets,
-       context ports and syndrome logic in 6,700 um2, near 84%, while the
-       outer thirds were near 12%.
+     - With a 210 um core in equal thirds, the middle third held about
+       5,600 um2 of working sets, context ports and syndrome logic in
+       6,700 um2 (near 84%), while the outer thirds were near 12%.
      - high
      - Columns of about 50, 100 and 50 um.
      - Placement runs r01 and r03, with the density of each column (0.35,
        0.41 and 0.40 in r03).
    * - R4
-     - With one working set and registered store ends a swap idled 12 or 13
-       cycles, 73.1 Gb/s, six OTU2 clients instead of seven.
+     - With one working set and registered store ends, a swap idled 12 or 13
+       cycles, which gave 73.1 Gb/s and carried six OTU2 clients instead of
+       seven.
      - medium
-     - Store write data from the set's next state and set loads straight from
-       the read data, ten idle cycles, 78.8 Gb/s.
+     - Store write data is taken from the set's next state, and the set loads
+       straight from the read data. A swap then idles ten cycles, which gives
+       78.8 Gb/s.
      - The derivation in the Specification (Context swap), and bench run
        ``test=workload`` at 128 Gb/s with two sets.
    * - R5
@@ -82,9 +83,9 @@ the bench.
      - Bench runs ``test=otu4`` (a read straddling a TTI acceptance) and
        ``test=snapshot`` (reads straddling a snapshot copy).
    * - R8
-     - In shift, scan_clk reached four trees of 100 to 330 ps, about 160 ps of
-       skew in one domain, and a fabric-to-core chain link needed 90 ps of hold
-       fix at FF.
+     - In shift, scan_clk reached four trees of 100 to 330 ps with about
+       160 ps of skew in one domain, and a fabric-to-core chain link needed
+       90 ps of hold fix at FF.
      - medium
      - The scan_clk feed to each smaller root is delayed ahead of its mux, and
        every change of root in a chain passes a lockup latch.
