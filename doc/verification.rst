@@ -66,8 +66,8 @@ after them. Every record is also checked against a bound of 3,000 cycles from
 the same dmx_clk edge. The bound allows for queue waits under any traffic, so
 it catches a lost record rather than a late one.
 
-Coverage and mutants
---------------------
+Known misses
+------------
 
 In runs r08 and r12 the sign-off function check (lock, design, bench, mutants
 and coverage) caught 28 of the 30 mutants drawn over all modules and 16 of the
