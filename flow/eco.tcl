@@ -9,6 +9,12 @@ source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $clock_routing_layers -]
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
 set_dont_use $dont_use
+
+# hold delay cells
+# On the true port budgets the shift round inserted 1,183 hold buffers, and the global router then
+# overflowed in the rows under the xc_in pins (r19). The kit's hold delay cells, which the dont-use list
+# bars with every other xp cell, give more delay for each cell placed there.
+unset_dont_use $hold_delay_cells
 set block [ord::get_db_block]
 
 # parasitics of the routed wires

@@ -44,6 +44,12 @@ set setup_margin_ps 25
 set hold_margin_ps 10
 # The last hold rounds act only on a miss. Their new route took about 4 ps at the xc_in ports (r18).
 set final_hold_margin_ps 8
+set hold_delay_cells {}
+foreach flavour {L R} {
+  foreach size {1 2 3 4} {
+    lappend hold_delay_cells HB${size}xp67_ASAP7_75t_$flavour
+  }
+}
 set eco_slew_margin_pct 10
 set port_buffer BUFx4_ASAP7_75t_L
 set tie_separation_um 5
