@@ -170,3 +170,11 @@ Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 0 (router)
      - 9,954
+   * - r19_port_reference
+     - 5_5_eco_shift, stopped on global-route overflow at the xc_in pins (14 OpenROAD threads)
+     - 25.6 (func ECO round, SS)
+     - 0.0 (func ECO round, SS)
+     - -17.4 (shift ECO round, FF, before repair)
+     - 2,590 (shift ECO round)
+     - 0 (router, func ECO round)
+     - not measured
