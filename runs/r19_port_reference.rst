@@ -114,3 +114,19 @@ instead of two BUFx2. The r19 database of the func ECO round was taken on with t
 continued by hand from 5_4_eco.odb, ``make -o``), to judge the shift round's global route before a
 clean run. The xc_clk registers still clock about 49 ps after the mean scan_clk arrival at FF, which is
 what the xc_in ports must make up in delay. Clocking them earlier in shift would remove the cause.
+
+The continued shift round read the same -17.4 ps, and the resizer, with the delay cells free, reported
+33 hold buffers and +0.3% of area, with 1,577 cells legalized after the repair (against 1,183 buffers
+and +0.5% before). Its full new global route ended without overflow. Its detailed router was at 429
+markers after four passes when the session ended, so the continued build gave no sign-off figure:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 33 hold buffers.
+   [INFO DRT-0199]   Number of violations = 3356.
+   [INFO DRT-0199]   Number of violations = 752.
+   [INFO DRT-0199]   Number of violations = 486.
+   [INFO DRT-0199]   Number of violations = 429.
+
+The resizer's count of 33 against 1,577 legalized cells has not been explained. The next run is a
+clean ``make signoff`` of the commit that carries 31c16f5.
