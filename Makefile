@@ -239,16 +239,17 @@ hold-report:
 	cat $(BUILD)/reports/hold_report.txt
 
 # CI runs its checks side by side on CI_CORES cores. Global placement gains nothing beyond four
-# threads, so the flow and then the early check get a quarter of the cores, one core is kept for the
-# single-threaded checks, and the function checks get the rest. With -k every check runs to its end,
-# and make fails if any of them failed.
+# threads, so the flow gets a quarter of the cores, one core is kept for the single-threaded checks,
+# and the function checks get the rest. The function checks end about ten minutes before the placed
+# database is written, so the early check on that database takes their share of the cores too.
+# With -k every check runs to its end, and make fails if any of them failed.
 CI_CORES ?= 15
 CI_CHECKS := ci-function ci-flow ci-early four-state four-state-fails
 CI_FLOW_THREADS = $(shell expr \( $(CI_CORES) + 3 \) / 4)
 CI_FUNCTION_JOBS = $(shell jobs=$$(($(CI_CORES) - $(CI_FLOW_THREADS) - 1)); echo $$((jobs > 1 ? jobs : 1)))
 
 ci-function: SIGNOFF_JOBS = $(CI_FUNCTION_JOBS)
-ci-early: SIGNOFF_JOBS = $(CI_FLOW_THREADS)
+ci-early: SIGNOFF_JOBS = $(CI_FUNCTION_JOBS)
 
 ci:
 	$(MAKE) -k -j $(words $(CI_CHECKS)) --output-sync=target THREADS=$(CI_FLOW_THREADS) $(CI_CHECKS)
