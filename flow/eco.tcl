@@ -39,9 +39,11 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # The last rounds act only on a hold miss, since each new route moves hold by a few picoseconds.
+# A round that acts on nothing hands on its input database as it was, because extract_parasitics drops
+# the router's patches from the wires in memory.
 if {$repair eq "hold" && [worst_slack -min] >= 0} {
   puts "eco: no hold miss"
-  write_db $build/$stage.odb
+  file copy -force $build/$start.odb $build/$stage.odb
   exit
 }
 
@@ -114,7 +116,7 @@ global_route -end_incremental -allow_congestion
 set after [cell_places]
 if {$after eq $before} {
   puts "eco: no cell changed"
-  write_db $build/$stage.odb
+  file copy -force $build/$start.odb $build/$stage.odb
   exit
 }
 
