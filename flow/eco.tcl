@@ -44,6 +44,7 @@ report_worst_slack -min -digits 1
 if {$repair eq "hold" && [worst_slack -min] >= 0} {
   puts "eco: no hold miss"
   file copy -force $build/$start.odb $build/$stage.odb
+  file mtime $build/$stage.odb [clock seconds]
   exit
 }
 
@@ -117,6 +118,7 @@ set after [cell_places]
 if {$after eq $before} {
   puts "eco: no cell changed"
   file copy -force $build/$start.odb $build/$stage.odb
+  file mtime $build/$stage.odb [clock seconds]
   exit
 }
 
