@@ -2,14 +2,15 @@ Integration notes
 =================
 
 Pitangor-OCM is handed to the chip as a hardened flat block with 14 SRAM
-macros, on a die of 215.1 x 144.7 um (r15). It has a functional mode (func)
+macros, on a die of 215.1 x 144.7 um. It has a functional mode (func)
 and a scan shift mode (shift). Signals are routed on M2 to M7, and M8 and M9
-carry only the supply. The block is not signed off. Its open item in run r18
-is shift hold at the fast corner at the xc_in ports, 105 endpoints short by at
-most 7.1 ps.
+carry only the supply. The block is not signed off. Its open items in run r20
+are three router markers at the north-east corner and 23 pins over the slew
+limit at the fast corner by at most 8.8 ps. Timing is met in both modes at
+every corner.
 
-The figures are from run r15, whose final stages ran on commit b0f0ca5, and
-the pin order is that of run r18, whose die and pins are the same.
+The figures and the pin order are from run r20, whose final stages ran on
+commit 0311b98.
 Figures that rest on the SRAM views are estimates, because the kit gives those
 views at the typical corner only.
 
@@ -42,26 +43,27 @@ domain, counted from the clock pin, at the slow corner on the routed
 parasitics and without the OCV derates. Skew is the spread of the same
 arrivals. Both are read by the targets script. The core_clk figures include
 the clock pins of the 14 SRAMs and are therefore estimates. fab_clk has no
-insertion limit, and its insertion delay was not measured.
+insertion limit.
 
 =================================================  ====================  ========
-Clock tree figure, slow corner                     r15                   Limit
+Clock tree figure, slow corner                     r20                   Limit
 =================================================  ====================  ========
-core_clk insertion delay                           323.2 ps (estimate)   350 ps
-core_clk skew                                      48.7 ps (estimate)    80 ps
-dmx_clk insertion delay                            284.5 ps              350 ps
-dmx_clk skew                                       25.3 ps               80 ps
-xc_clk insertion delay                             228.0 ps              350 ps
-xc_clk skew                                        26.3 ps               80 ps
-fab_clk skew                                       1.6 ps                80 ps
-dmx_clk to core_clk skew at the crossing flops     41.4 ps               80 ps
-offset left between the core_clk and dmx_clk pins  38.7 ps               .
-scan_clk arrival at the registers in shift         382.4 to 446.6 ps     .
-scan_clk skew across the four roots in shift       64.1 ps               80 ps
+core_clk insertion delay                           342.4 ps (estimate)   350 ps
+core_clk skew                                      63.5 ps (estimate)    80 ps
+dmx_clk insertion delay                            317.4 ps              350 ps
+dmx_clk skew                                       33.3 ps               80 ps
+xc_clk insertion delay                             227.9 ps              350 ps
+xc_clk skew                                        17.2 ps               80 ps
+fab_clk insertion delay                            112.8 ps              .
+fab_clk skew                                       1.8 ps                80 ps
+dmx_clk to core_clk skew at the crossing flops     26.7 ps               80 ps
+offset left between the core_clk and dmx_clk pins  53.3 ps               .
+scan_clk arrival at the registers in shift         361.1 to 424.6 ps     .
+scan_clk skew across the four roots in shift       63.5 ps               80 ps
 =================================================  ====================  ========
 
-The r15 record does not state which of the two trees is the later one at the
-crossing flops.
+The targets script does not state which of the two trees is the later one at
+the crossing flops.
 
 Resets
 ------
@@ -106,10 +108,10 @@ clock of the block is stopped. In func, scan_mode and scan_en must be held
 low. After any time in shift every domain must be reset before functional
 use.
 
-The 16 scan chains run from scan_in[15:0] to scan_out[15:0] through 10,370
-flops (r15), and a chain that changes clock root passes a lockup latch.
+The 16 scan chains run from scan_in[15:0] to scan_out[15:0] through 10,270
+flops (r20), and a chain that changes clock root passes a lockup latch.
 scan_out is held low outside scan_mode. Shift hold is met at every corner in
-r15, by 9.6 ps at the fast corner.
+r20, by 6.8 ps at the fast corner.
 
 Ports and budgets
 -----------------
@@ -180,13 +182,13 @@ each 256x32 macro, so they are estimates. The worst drop is in the rows of the
 channels between the north-west queue SRAMs.
 
 ====================================================  ====================  ========
-Power figure                                          r15                   Limit
+Power figure                                          r20                   Limit
 ====================================================  ====================  ========
-static IR drop, VDD                                   2.39% (estimate)      3%
+static IR drop, VDD                                   2.38% (estimate)      3%
 static IR drop, VSS                                   2.15% (estimate)      3%
-share of the block's 3% used, VDD                     80% (estimate)        100%
+share of the block's 3% used, VDD                     79% (estimate)        100%
 share of the block's 3% used, VSS                     72% (estimate)        100%
-power at the workload's activity, typical corner      145.5 mW (estimate)   .
+power at the workload's activity, typical corner      145.9 mW (estimate)   .
 ====================================================  ====================  ========
 
 .. include:: pin_order.rst

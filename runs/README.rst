@@ -178,3 +178,11 @@ Figures that rest on the typical-only SRAM views are estimates.
      - 2,590 (shift ECO round)
      - 0 (router, func ECO round)
      - not measured
+   * - r20_delay_cells
+     - 6_final, GDS, views, sign-off; last hold rounds and later stages run again on 0311b98 (14 OpenROAD threads)
+     - 10.1 (sign-off, SS func)
+     - 0.0 (sign-off, SS func)
+     - 6.8 (sign-off, FF func and shift)
+     - 0
+     - 3 (router, shift ECO round)
+     - 9,976
