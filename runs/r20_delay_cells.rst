@@ -145,6 +145,14 @@ targets script (core_clk skew 63.5 ps, dmx_clk to core_clk skew at the crossing 
 hold buffers 4.6% of cell area, SLVT 1.0% of cells). The pending rows now hold the three markers and
 the FF slew.
 
+The hold report of the final database (``make hold-report``, TT parasitics of the views):
+
+.. code-block:: text
+
+   hold buffers   count 5949   area 455.8 um2   share 4.58 %
+   func TT hold   worst slack 17.1 ps   u_queues.u_ram_b0_hi.read_enable$_SDFF_PP0_/SI
+   shift TT hold  worst slack 17.1 ps   u_queues.u_ram_b0_hi.read_enable$_SDFF_PP0_/SI
+
 What is left
 ------------
 
