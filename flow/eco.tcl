@@ -38,10 +38,29 @@ if {$mode eq "shift"} {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# The last rounds act only on a hold miss, since each new route moves hold by a few picoseconds.
-# A round that acts on nothing hands on its input database as it was, because extract_parasitics drops
-# the router's patches from the wires in memory.
-if {$repair eq "hold" && [worst_slack -min] >= 0} {
+# scan_clk feed trim
+# The fab_clk feed was balanced on placement estimates. Here its registers are brought back to the
+# core_clk registers' mean on the routed wires, before hold is repaired. The trim stages sit at the mux,
+# so their delay is taken from the settings and not from wires that are not yet routed.
+set trim_stages 0
+if {$repair eq "full" && $mode eq "shift"} {
+  source flow/clock_chain.tcl
+  set core_shift [shift_latency core]
+  set fab_shift [shift_latency fab]
+  puts [format "scan feed: core %.1f ps, fab %.1f ps before the trim" $core_shift $fab_shift]
+  if {$core_shift - $fab_shift > $scan_feed_tolerance_ps} {
+    set trim_stages [expr {round(($core_shift - $fab_shift) / $scan_trim_stage_ps)}]
+  } elseif {$fab_shift - $core_shift > $scan_feed_tolerance_ps} {
+    puts "scan feed: fab_clk registers late by more than $scan_feed_tolerance_ps ps, left as built"
+  }
+}
+
+# The shift round and the last rounds act only on a hold miss or a trim, since each new route moves hold
+# by a few picoseconds. The shift round's new route of 573 hold delay cells at the xc_in ports stopped
+# with three markers (r20), while the func round's route was clean. A round that acts on nothing hands on
+# its input database as it was, because extract_parasitics drops the router's patches from the wires in
+# memory.
+if {($repair eq "hold" || $mode eq "shift") && [worst_slack -min] >= 0 && $trim_stages == 0} {
   puts "eco: no hold miss"
   file copy -force $build/$start.odb $build/$stage.odb
   file mtime $build/$stage.odb [clock seconds]
@@ -76,20 +95,8 @@ if {$repair eq "full" && $mode eq "func"} {
   repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal
 }
 
-if {$repair eq "full" && $mode eq "shift"} {
-  # scan_clk feed trim
-  # The fab_clk feed was balanced on placement estimates. Here its registers are brought back to the
-  # core_clk registers' mean on the routed wires, before hold is repaired. The trim stages sit at the mux,
-  # so their delay is taken from the settings and not from wires that are not yet routed.
-  source flow/clock_chain.tcl
-  set core_shift [shift_latency core]
-  set fab_shift [shift_latency fab]
-  puts [format "scan feed: core %.1f ps, fab %.1f ps before the trim" $core_shift $fab_shift]
-  if {$core_shift - $fab_shift > $scan_feed_tolerance_ps} {
-    insert_chain [mux_term fab B1] [expr {round(($core_shift - $fab_shift) / $scan_trim_stage_ps)}] fab_scan_trim
-  } elseif {$fab_shift - $core_shift > $scan_feed_tolerance_ps} {
-    puts "scan feed: fab_clk registers late by more than $scan_feed_tolerance_ps ps, left as built"
-  }
+if {$trim_stages > 0} {
+  insert_chain [mux_term fab B1] $trim_stages fab_scan_trim
   puts [format "scan feed: core %.1f ps, fab %.1f ps after the trim" [shift_latency core] [shift_latency fab]]
 }
 

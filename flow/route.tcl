@@ -1,7 +1,5 @@
 source flow/open.tcl
 read_db $build/4_2_shift.odb
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock [join $clock_routing_layers -]
@@ -10,6 +8,11 @@ set_dont_use $dont_use
 
 global_route -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# The port budgets refer to the register nearest the mean clock arrival, chosen as the SDC is read, so it
+# is read on the routed estimate, as in the ECO rounds and the sign-off command.
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
 
 # repairs between the start and end of an incremental route get their new nets routed
 global_route -start_incremental

@@ -19,7 +19,7 @@ clock trees, func and shift   13:21       as in r19
 global routing, both modes    13:31       no overflow, as in r19
 detailed routing              14:01       no marker after eight iterations
 func ECO round                14:41       setup +5.6 to +25.6 ps, 186 hold buffers, new route clean
-shift ECO round               15:54       hold -17.2 to +10.0 ps, 36 hold buffers, 3 markers left
+shift ECO round               15:54       hold -17.2 to +10.0 ps, 573 hold delay cells, 3 markers left
 VT swaps                      16:00       func setup -231.3 to +10.2 ps, 110 cells swapped
 last hold rounds              16:10       shift +6.8 ps and func hold without a miss, no action
 ============================  ==========  ===============================================================
@@ -29,7 +29,7 @@ times, and the func round read the routed wires as r19 did. With the delay cells
 186 hold buffers instead of 188.
 
 Shift ECO round. The round read the same shift hold at the xc_in ports as r19, and with the hold
-delay cells free it repaired it in 36 cells instead of 1,183 BUFx2:
+delay cells free it repaired it with 573 HB4xp67 cells instead of 1,183 BUFx2:
 
 .. code-block:: text
 
@@ -40,7 +40,10 @@ delay cells free it repaired it in 36 cells instead of 1,183 BUFx2:
    [INFO RSZ-0032] Inserted 36 hold buffers.
 
 The final database holds 658 hold delay cells in all. On the xc_in nets they sit in series with hold
-buffers of the earlier rounds (xc_in[338] drives hold20909, an HB4xp67, which drives hold17192). How 36 new cells cleared 571 endpoints, each behind its own port, has not been traced.
+buffers of the earlier rounds (xc_in[338] drives hold20909, an HB4xp67, which drives hold17192). The
+resizer's summary counts 36 buffers, but a comparison of the databases before and after the round
+finds 573 new cells, one HB4xp67 at the head of each repaired xc_in net, which is also the number
+that the legalizer moved.
 
 The full new global route had no overflow. The detailed router took 58 minutes (31 in the func round)
 and stopped at its limit of 20 iterations with three markers, which it had not moved since the
