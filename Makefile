@@ -77,9 +77,9 @@ $(BUILD)/5_2_grt_shift.odb: $(BUILD)/5_1_grt.odb flow/route_shift.tcl flow/shift
 $(BUILD)/5_3_route.odb: $(BUILD)/5_2_grt_shift.odb flow/detail_route.tcl $(COMMON) $(CONSTRAINTS)
 	$(OPENROAD) flow/detail_route.tcl > $(BUILD)/logs/5_3_route.log 2>&1
 
-# ECO rounds on the routed database: func setup and hold, then shift hold, each on extracted parasitics,
-# then threshold voltage swaps for func setup on the final wires, and last a hold round in each mode
-# that acts only on a miss
+# ECO rounds on the routed database: func setup and hold, then shift hold where it misses, each on
+# extracted parasitics, then threshold voltage swaps for func setup on the final wires, and last a hold
+# round in each mode that acts only on a miss
 eco: $(BUILD)/5_8_eco_hold_func.odb
 
 $(BUILD)/5_4_eco.odb: $(BUILD)/5_3_route.odb flow/eco.tcl flow/clock_chain.tcl flow/shift_enable.tcl $(COMMON) $(CONSTRAINTS)

@@ -88,9 +88,10 @@ in design.json.
        90 ps of hold fix at FF.
      - medium
      - The scan_clk feed of the fab_clk root is delayed ahead of its mux, the
-       dmx_clk tree follows the core tree behind its mux, and the long feed of
-       the xc_clk mux needs no delay. Every change of root in a chain passes a
-       lockup latch.
+       dmx_clk tree follows the core tree behind its mux, and the core_clk and
+       dmx_clk feeds carry one delay stage, so that the xc_clk registers behind
+       the longest feed clock at the mean. Every change of root in a chain
+       passes a lockup latch.
      - Clock tree run with the shift skew across roots, shift hold at FF, and
        the scan shift simulation through every chain. The simulation passes
        on the clock tree database of r05, where the shift skew of 192 ps is

@@ -51,8 +51,12 @@ In shift the four trees form one scan_clk domain, so the 80 ps skew limit holds
 across all of them. The scan_clk feed of the fab_clk mux is delayed ahead of
 the mux by the difference to the core tree, so that functional insertion delay
 is unchanged. The xc_clk mux is placed in the north-east corner, and its
-scan_clk feed from the south edge is long enough that it needs no delay. A scan
-chain that changes root passes a lockup latch.
+scan_clk feed from the south edge is the longest. The core_clk and dmx_clk
+feeds are therefore delayed by one clock delay buffer ahead of their muxes, so
+that the xc_clk registers clock at the mean scan_clk arrival, which the port
+budgets in shift refer to. The early end of the core tree takes up that stage,
+so the skew across the roots is unchanged. A scan chain that changes root
+passes a lockup latch.
 
 Resets
 ------

@@ -33,6 +33,18 @@ while {$term ne "NULL"} {
 }
 estimate_parasitics -placement
 
+# core and dmx feed delay
+# Routed, the xc_clk registers clocked 15 ps after the mean scan_clk arrival at FF and 13 ps at SS (r20).
+# The port budgets sit at that mean, so every xc_in bit took about 45 ps of hold delay at FF, and the
+# 2,464 hold buffers of the shift global route stalled the router's overflow repair in the rows under the
+# north-east pins (r21). The core_clk and dmx_clk feeds are delayed ahead of their muxes, so that the
+# xc_clk registers clock at the mean. Shift skew stays, since the early end of the core tree, 32 ps
+# ahead of the xc tree's, takes up the stages.
+foreach root {core dmx} {
+  insert_chain [mux_term $root B1] $scan_lead_stages ${root}_scan_lead
+}
+estimate_parasitics -placement
+
 # fab balance in shift
 # In shift, scan_clk reaches each root mux on its own wire from the south edge, and the fab_clk tree is the
 # shallowest. Its scan_clk feed is delayed ahead of the mux so that its registers clock with the core_clk

@@ -74,10 +74,12 @@ set sram_clock_lead_ps 30
 set sram_buffer_delay_ps 20
 set sram_lead_tolerance_ps 10
 # the fab_clk scan feed read 60 ps earlier against the core tree once routed than on placement
-# estimates (r13)
-set scan_feed_drift_ps 60
+# estimates in r13, and 30 ps once the feed buffers were sized up (53.8 ps late on placement, 23.9 ps
+# late routed at SS, r20)
+set scan_feed_drift_ps 30
 set scan_feed_tolerance_ps 20
 set scan_feed_buffer BUFx12f_ASAP7_75t_L
+set scan_lead_stages 1
 # one delay buffer at the fab_clk mux, as the shift ECO round reads it before the buffer is routed: two
 # stages added 50.5 ps on the r13 database
 set scan_trim_stage_ps 25

@@ -186,3 +186,11 @@ Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 3 (router, shift ECO round)
      - 9,976
+   * - r21_port_margin
+     - 5_2_grt_shift, stopped on global-route overflow at x = 180.7 um in the north-east rows (14 OpenROAD threads)
+     - 25.3 (global route, func)
+     - 0.0 (global route, func)
+     - -34.9 (shift global route, FF, before repair)
+     - 3 (shift global route, two cells)
+     - not routed
+     - not measured
