@@ -18,41 +18,6 @@ set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
 source flow/shift_enable.tcl
 
-# port hold margin
-# From here to the routed wires after the func round, shift hold at the xc_in ports lost another 8.1 ps
-# (r20), so the registers that capture the data inputs are repaired with more hold uncertainty.
-set port_registers {}
-foreach port [get_ports {xc_in* dmx_valid* dmx_client* dmx_data* ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready scan_in*}] {
-  set nets [list [[ord::get_db_block] findNet [get_full_name $port]]]
-  for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
-    set next {}
-    foreach net $nets {
-      foreach term [$net getITerms] {
-        if {![$term isInputSignal]} {
-          continue
-        }
-        set inst [$term getInst]
-        if {[[$inst getMaster] isBlock]} {
-          continue
-        }
-        set clock_term [$inst findITerm CLK]
-        if {$clock_term ne "NULL"} {
-          lappend port_registers [$inst getName]
-          continue
-        }
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend next [$output getNet]
-          }
-        }
-      }
-    }
-    set nets [lsort -unique $next]
-  }
-}
-set port_clock_pins [lmap name [lsort -unique $port_registers] {get_pins $name/CLK}]
-puts "port hold margin: [llength $port_clock_pins] registers"
-set_clock_uncertainty -hold [expr {8 + $port_hold_extra_ps}] $port_clock_pins
 repair_timing -hold -hold_margin $hold_margin_ps
 detailed_placement -max_displacement {2000 400}
 check_placement -verbose

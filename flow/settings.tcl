@@ -44,7 +44,6 @@ set setup_margin_ps 25
 set hold_margin_ps 10
 # The last hold rounds act only on a miss. Their new route took about 4 ps at the xc_in ports (r18).
 set final_hold_margin_ps 8
-set port_hold_extra_ps 10
 set hold_delay_cells {}
 foreach flavour {L R} {
   foreach size {1 2 3 4} {
