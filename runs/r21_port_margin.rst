@@ -110,26 +110,28 @@ at the AHB ports (u_ahb_fab.req_write) before the repair. With one lead stage, t
 hold slack at the start of the repair fell from -4,915.7 to -640.6 ps without the port margin, and
 from -10,316.9 to -3,347.8 ps with it.
 
-Detailed route trial
---------------------
+Detailed route trials
+---------------------
 
-The last trial (lead stage, fab allowance 30 ps, port margin 10 ps) was routed in detail on 14
-threads. The router did not converge, and the trial was stopped after the seventh iteration:
+Two trials were routed in detail on 14 threads, and neither converged like r20. Both were stopped:
 
 .. code-block:: text
 
-   trial     25631  5997  4848  1975  1714  1567  1521
-   r20       22204  3049  1951    55     3     1     1     0
+   lead stage, fab allowance 30, margin 10     25631  5997  4848  1975  1714  1567  1521
+   lead stage, no port margin (fab 60)         23987  4564  3448  1169  1089
+   r20                                         22204  3049  1951    55     3     1     1     0
 
-The trial's input differs from r20's mainly in its 1,955 shift hold buffers, against 86 in r20.
-Where its markers lay was not read, since the router writes its report only at the end. The port
-margin is therefore taken out of the flow again.
-Without it the lead stage leaves 633 shift hold buffers at global route, and the shift ECO round
-repairs what the route then takes, with a new route of its own only where it finds a miss.
+The trials' inputs differ from r20's mainly in their shift hold buffers at global route, 1,955 and
+633 against 86 in r20, most of them on the port paths. In r20 the same delay went in later, in the
+shift ECO round, whose route stopped at three markers. Where the trials' markers lay was not read,
+since the router writes its report only at the end. The port margin is taken out of the flow again,
+so the next run repairs shift hold at global route to the plain margin of 10 ps.
 
 What is left
 ------------
 
 The next closure run takes the SDC order of the global-route stages, the lead stages and the fab_clk
-allowance of 30 ps, without the port margin. The grid's via stacks at x = 180.7 um remain a local
-limit on horizontal tracks in the north-east rows.
+allowance of 30 ps, without the port margin. Before that run, a detailed route of the flow's shift
+global-route database must be let run to its end, so that its marker report shows where the hold
+buffers of the port paths crowd the router. The grid's via stacks at x = 180.7 um are one known
+local limit on horizontal tracks in the north-east rows.
