@@ -68,10 +68,10 @@ $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb flow/cts.tcl flow/clock_chain.tcl $(COM
 $(BUILD)/4_2_shift.odb: $(BUILD)/4_cts.odb flow/cts_shift.tcl flow/clock_chain.tcl flow/shift_enable.tcl $(COMMON) $(CONSTRAINTS)
 	$(OPENROAD) flow/cts_shift.tcl > $(BUILD)/logs/4_2_shift.log 2>&1
 
-$(BUILD)/5_1_grt.odb: $(BUILD)/4_2_shift.odb flow/route.tcl $(COMMON) $(CONSTRAINTS)
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_2_shift.odb flow/route.tcl flow/legalize.tcl $(COMMON) $(CONSTRAINTS)
 	$(OPENROAD) flow/route.tcl > $(BUILD)/logs/5_1_grt.log 2>&1
 
-$(BUILD)/5_2_grt_shift.odb: $(BUILD)/5_1_grt.odb flow/route_shift.tcl flow/shift_enable.tcl $(COMMON) $(CONSTRAINTS)
+$(BUILD)/5_2_grt_shift.odb: $(BUILD)/5_1_grt.odb flow/route_shift.tcl flow/legalize.tcl flow/shift_enable.tcl $(COMMON) $(CONSTRAINTS)
 	$(OPENROAD) flow/route_shift.tcl > $(BUILD)/logs/5_2_grt_shift.log 2>&1
 
 $(BUILD)/5_3_route.odb: $(BUILD)/5_2_grt_shift.odb flow/detail_route.tcl $(COMMON) $(CONSTRAINTS)
@@ -82,21 +82,21 @@ $(BUILD)/5_3_route.odb: $(BUILD)/5_2_grt_shift.odb flow/detail_route.tcl $(COMMO
 # round in each mode that acts only on a miss
 eco: $(BUILD)/5_8_eco_hold_func.odb
 
-$(BUILD)/5_4_eco.odb: $(BUILD)/5_3_route.odb flow/eco.tcl flow/clock_chain.tcl flow/shift_enable.tcl $(COMMON) $(CONSTRAINTS)
+$(BUILD)/5_4_eco.odb: $(BUILD)/5_3_route.odb flow/eco.tcl flow/legalize.tcl flow/clock_chain.tcl flow/shift_enable.tcl $(COMMON) $(CONSTRAINTS)
 	ECO_MODE=func ECO_START=5_3_route ECO_STAGE=5_4_eco $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/5_4_eco.log 2>&1
 
-$(BUILD)/5_5_eco_shift.odb: $(BUILD)/5_4_eco.odb flow/eco.tcl flow/clock_chain.tcl flow/shift_enable.tcl $(COMMON) $(CONSTRAINTS)
+$(BUILD)/5_5_eco_shift.odb: $(BUILD)/5_4_eco.odb flow/eco.tcl flow/legalize.tcl flow/clock_chain.tcl flow/shift_enable.tcl $(COMMON) $(CONSTRAINTS)
 	ECO_MODE=shift ECO_START=5_4_eco ECO_STAGE=5_5_eco_shift $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/5_5_eco_shift.log 2>&1
 
 $(BUILD)/5_6_eco_vt.odb: $(BUILD)/5_5_eco_shift.odb flow/eco_vt.tcl flow/eco_vt_apply.tcl $(COMMON) $(CONSTRAINTS)
 	$(OPENROAD) flow/eco_vt.tcl > $(BUILD)/logs/5_6_eco_vt.log 2>&1
 	$(OPENROAD) flow/eco_vt_apply.tcl > $(BUILD)/logs/5_6_eco_vt_apply.log 2>&1
 
-$(BUILD)/5_7_eco_hold_shift.odb: $(BUILD)/5_6_eco_vt.odb flow/eco.tcl flow/shift_enable.tcl $(COMMON) $(CONSTRAINTS)
+$(BUILD)/5_7_eco_hold_shift.odb: $(BUILD)/5_6_eco_vt.odb flow/eco.tcl flow/legalize.tcl flow/shift_enable.tcl $(COMMON) $(CONSTRAINTS)
 	ECO_MODE=shift ECO_START=5_6_eco_vt ECO_STAGE=5_7_eco_hold_shift ECO_REPAIR=hold \
 	  $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/5_7_eco_hold_shift.log 2>&1
 
-$(BUILD)/5_8_eco_hold_func.odb: $(BUILD)/5_7_eco_hold_shift.odb flow/eco.tcl $(COMMON) $(CONSTRAINTS)
+$(BUILD)/5_8_eco_hold_func.odb: $(BUILD)/5_7_eco_hold_shift.odb flow/eco.tcl flow/legalize.tcl $(COMMON) $(CONSTRAINTS)
 	ECO_MODE=func ECO_START=5_7_eco_hold_shift ECO_STAGE=5_8_eco_hold_func ECO_REPAIR=hold \
 	  $(OPENROAD) flow/eco.tcl > $(BUILD)/logs/5_8_eco_hold_func.log 2>&1
 

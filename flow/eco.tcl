@@ -1,4 +1,5 @@
 source flow/open.tcl
+source flow/legalize.tcl
 set mode $::env(ECO_MODE)
 set start $::env(ECO_START)
 set stage $::env(ECO_STAGE)
@@ -67,15 +68,6 @@ if {($repair eq "hold" || $mode eq "shift") && [worst_slack -min] >= 0 && $trim_
   exit
 }
 
-# cells with their masters and places, to tell which ones a round added, resized or moved
-proc cell_places {} {
-  set places {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  }
-  return $places
-}
-
 # repairs on the extracted parasitics
 # The resizer reads the global router's grid while it buffers, so the repairs sit between the start and
 # end of an incremental route. Without it, setup repair stopped with a segmentation fault, and with it
@@ -84,14 +76,22 @@ remove_fillers
 set before [cell_places]
 global_route -start_incremental
 
+# slew and capacitance
+# The scan_en and scan_mode nets were last repaired on placement estimates, and their routed wires left
+# 142 pins over the slew limit at SS (r13). They are repaired again here, with their case analysis
+# lifted, and with a margin for the wires of the new buffers. Every round that routes again does this,
+# because the shift round's new route left 23 pins over the FF limit when only the func round did (r20).
+if {$mode eq "func"} {
+  set held [get_ports {scan_en scan_mode}]
+} else {
+  set held [concat [get_ports scan_mode] $enable_pins]
+}
+unset_case_analysis $held
+set_max_fanout $max_fanout [get_ports {scan_en scan_mode}]
+repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
+set_case_analysis [expr {$mode eq "shift"}] $held
+
 if {$repair eq "full" && $mode eq "func"} {
-  # The scan_en and scan_mode nets were last repaired on placement estimates, and their routed wires
-  # left 142 pins over the slew limit at SS (r13). They are repaired again here, with their case analysis
-  # lifted, and with a margin for the wires of the new buffers.
-  unset_case_analysis [get_ports {scan_en scan_mode}]
-  set_max_fanout $max_fanout [get_ports {scan_en scan_mode}]
-  repair_design -slew_margin $eco_slew_margin_pct -cap_margin $eco_slew_margin_pct
-  set_case_analysis 0 [get_ports {scan_en scan_mode}]
   repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal
 }
 
@@ -102,22 +102,7 @@ if {$trim_stages > 0} {
 
 repair_timing -hold -hold_margin $margin
 
-# Only the cells that the repairs added or resized are legalized. Every other cell is locked in place,
-# so that its wires stay as they were timed.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] \
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement -max_displacement {2000 400}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_repairs $before
 global_route -end_incremental -allow_congestion
 
 # A round that changed no cell keeps its wires.

@@ -1,4 +1,5 @@
 source flow/open.tcl
+source flow/legalize.tcl
 read_db $build/4_2_shift.odb
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -15,11 +16,11 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
 # repairs between the start and end of an incremental route get their new nets routed
+set before [cell_places]
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps
-detailed_placement -max_displacement {2000 400}
-check_placement -verbose
+legalize_repairs $before
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_final.rpt
 
 estimate_parasitics -global_routing

@@ -1,4 +1,5 @@
 source flow/open.tcl
+source flow/legalize.tcl
 read_db $build/5_1_grt.odb
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -18,9 +19,9 @@ set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
 source flow/shift_enable.tcl
 
+set before [cell_places]
 repair_timing -hold -hold_margin $hold_margin_ps
-detailed_placement -max_displacement {2000 400}
-check_placement -verbose
+legalize_repairs $before
 global_route -congestion_report_file $build/reports/5_2_congestion.rpt
 
 estimate_parasitics -global_routing

@@ -88,6 +88,8 @@ set min_routing_layer M2
 set max_routing_layer M7
 set clock_routing_layers {M4 M7}
 set route_adjustment 0.15
+# free sites on each side of a cell that a repair adds after placement
+set repair_padding_sites 2
 # filler and decap cells of every threshold, since a filler must match the implant of its neighbours
 set fill_cells {}
 foreach flavour {L R SL} {
