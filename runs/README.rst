@@ -195,10 +195,10 @@ Figures that rest on the typical-only SRAM views are estimates.
      - not routed
      - not measured
    * - r22_repair_padding
-     - 5_5_eco_shift, stopped in that round's detailed route (14 OpenROAD threads)
+     - 5_5_eco_shift, stopped after that round (14 OpenROAD threads)
      - +1.2 (routed, func, before the func ECO round)
      - 0.0 (routed, func)
      - -3.3 (shift, after the func ECO round)
      - 0
-     - 1 (5_3), 0 (func ECO round)
+     - 1 (5_3), 0 (func ECO round), 1 (shift ECO round)
      - not measured

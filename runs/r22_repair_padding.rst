@@ -122,17 +122,26 @@ buffers and 5 slew nets with 3 buffers, and legalized the 239 new cells with the
    [INFO RSZ-0046] Found 236 endpoints with hold violations.
            0 |       0 |       0 |            0 |    +0.0% |  -3.267 | -14.253 | u_passthrough.entry[500]$_SDFF_PP0_/D
        final |       0 |     236 |            0 |    +0.1% |  10.000 |   0.000 | u_drain.u_context.u_store_hi.u_macro/wd_in[226]
-   markers after each pass                            23616  3961  2980
+   markers after each pass                            23616  3961  2980   533   242   124   111    76    60
+                                                         26    26     6     5     4     4     4     2     2
+                                                          1     1
 
-The run was stopped during that route, so the VT swap stage, the last hold rounds, the final stage,
-the views, the sign-off command and the own checks did not run, and no figure of the final database
-comes from r22. The r20 figures stand in the README.
+   violation type: Metal Spacing
+           srcs: net:VDD net:net20441
+           bbox = (180.8970, 135.7930) - (180.9000, 135.8270) on Layer M3
+
+The route ended after 20 passes with one marker, at exactly the place of the first of r20's three
+(M3 spacing to VDD at x = 180.897, y = 135.793 um, beside the via stack of the M5 strap). Antenna
+checks found no violation. The run was stopped after that round, so the VT swap stage, the last hold
+rounds, the final stage, the views, the sign-off command and the own checks did not run, and no figure
+of the final database comes from r22. The r20 figures stand in the README.
 
 What is left
 ------------
 
 A clean ``make signoff`` of this flow takes about five and a half hours on 14 threads when the shift
-round routes again (r20), so the next run must start early. The shift round's route is the one to
-judge: r20's ended with three markers at the same via stacks. Shift hold read +5.0 ps at the shift
-global route and -3.3 ps routed after the func round, and that drift at the xc_in ports is the reason
-that the round routes at all. core_clk insertion still has 7.6 ps of margin (r20).
+round routes again (r20), so the next run must start early. The marker that the shift round's route
+leaves at x = 180.897, y = 135.793 um came back in the same place in r20 and r22, so its cause lies in
+the cells and the grid at that spot, to be read on the shift round's database. Shift hold read +5.0 ps at
+the shift global route and -3.3 ps routed after the func round, and that drift at the xc_in ports is
+the reason that the round routes at all. core_clk insertion still has 7.6 ps of margin (r20).
