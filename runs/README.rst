@@ -195,10 +195,18 @@ Figures that rest on the typical-only SRAM views are estimates.
      - not routed
      - not measured
    * - r22_repair_padding
-     - 5_5_eco_shift, stopped after that round (14 OpenROAD threads)
-     - +1.2 (routed, func, before the func ECO round)
-     - 0.0 (routed, func)
-     - -3.3 (shift, after the func ECO round)
+     - sign-off, SIGNOFF FAIL, with the pending rows brought up to date one router marker open (14 OpenROAD threads; stopped after 5_5_eco_shift and resumed by make)
+     - 13.2 (sign-off, SS func)
+     - 0.0 (sign-off, SS func)
+     - 8.5 (sign-off, FF func and shift)
      - 0
-     - 1 (5_3), 0 (func ECO round), 1 (shift ECO round)
+     - 1 (router, shift ECO round)
+     - 9,974
+   * - r24_strap_tracks
+     - 5_3_route, run in progress (14 OpenROAD threads)
+     - 24.5 (global route, func)
+     - 0.0 (global route, func)
+     - 1.4 (shift global route, after repair)
+     - 0
+     - see the record
      - not measured

@@ -2,7 +2,8 @@ Closure run with padded repairs
 ===============================
 
 This run is ``make signoff`` in a fresh clone of commit af729f8 with an empty build folder, on 14
-OpenROAD threads (``THREADS=14 SIGNOFF_JOBS=14``). Its RTL carries commit 1735b99.
+OpenROAD threads (``THREADS=14 SIGNOFF_JOBS=14``), stopped after the shift ECO round and resumed from
+there by make (see below). Its RTL carries commit 1735b99.
 
 Where the router was held
 -------------------------
@@ -132,16 +133,77 @@ buffers and 5 slew nets with 3 buffers, and legalized the 239 new cells with the
 
 The route ended after 20 passes with one marker, at exactly the place of the first of r20's three
 (M3 spacing to VDD at x = 180.897, y = 135.793 um, beside the via stack of the M5 strap). Antenna
-checks found no violation. The run was stopped after that round, so the VT swap stage, the last hold
-rounds, the final stage, the views, the sign-off command and the own checks did not run, and no figure
-of the final database comes from r22. The r20 figures stand in the README.
+checks found no violation.
+
+Final stages and sign-off
+-------------------------
+
+The run was stopped after the shift round at the end of a working session. In the next session make
+went on from that stage in the same clone and build folder, at the same commit and on 14 threads:
+the VT swap stage, the last hold rounds, the final stage, the GDS and views, the sign-off command
+(``-j 8``, beside another run) and the own checks. The VT stage swapped 38 cells and left func setup
+at +13.2 ps and hold at +8.5 ps, and both last hold rounds found no miss (shift +8.1 ps), so they
+handed on their input database and no route followed the shift round's.
+
+.. code-block:: text
+
+   slack setup/func/SS      0.013214 ns, xc_in[353] to u_passthrough.entry[353]$_SDFF_PP0_/D
+   slack hold/func/FF       0.008499 ns, u_drain.syndrome[1397]$_DFF_P_/QN to u_drain.u_context.u_store_hi.u_macro/wd_in[117]
+   slack hold/shift/SS      0.012042 ns, scan_in[7] to u_drain.syndrome[94]$_DFF_P_/SI
+   electrical slew/func/FF  0 pins over; worst wire14968/A 0.3159 ns (at most 0.32)
+   routing rules/Metal_Spacing/M3  1: VDD and net20441 at 180.899 135.810 um
+   SIGNOFF FAIL pitangor_ocm (not signed off): 26 passed; failed: routing, electrical
+
+===================================  ======================  ======================
+Figure                               r20                     r22
+===================================  ======================  ======================
+setup, SS, func                      +10.1 ps                +13.2 ps
+hold, SS / TT / FF, func             +26.0 / +17.1 / +6.8    +25.8 / +16.7 / +8.5
+hold, SS / TT / FF, shift            +16.9 / +17.1 / +6.8    +12.0 / +16.7 / +8.5
+pins over the slew limit at FF       23                      0
+router markers                       3                       1
+core_clk insertion                   342.4 ps                338.3 ps
+hold buffers, share of cell area     4.6%                    4.5%
+cell area                            9,976 um2               9,974 um2
+===================================  ======================  ======================
+
+The electrical check failed only on its two pending rows, since nothing failed under them any longer,
+and the routing check on its stale M2 row and on the one M3 marker. With the rows brought up to date
+the one open item is that marker. Every own check passed: scan shift through 16 chains (0 wrong bits),
+the four-state run, the targets of both modes (core_clk insertion 338.3 ps, 11.7 ps inside the limit,
+shift skew 59.2 ps) and both failing cases. The hold report of the final database reads 6,039 hold
+buffers with 451.8 um2, 4.54% of the cell area, and TT hold of +16.7 ps in both modes.
+
+
+The marker spot
+---------------
+
+The shift round's database was read at the marker. net20441 joins two shift hold buffers,
+hold20442 at (179.55, 129.06) and hold16835 at (185.06, 137.16), and crosses the VSS and VDD M5 strap
+pair at x = 180.6 to 180.9 um on M3. The rails reach each strap through a stack of VIA23, VIA34 and
+VIA45 at every rail, and each stack has an M3 pad 0.09 um wide:
+
+.. code-block:: text
+
+   VSS M5   180.600 .. 180.720     M3 pads 180.615 .. 180.705    strap centre 3 nm right of an M3 track
+   VDD M5   180.792 .. 180.912     M3 pads 180.807 .. 180.897    strap centre 15 nm right of an M3 track
+   M3 tracks at x = 0.009 + 0.036 k um, wire 0.018 um, minimum spacing 0.018 um
+
+A wire on the first free track right of a VDD pad (x = 180.909) has its edge 3 nm from the pad, and one
+right of a VSS pad (x = 180.729) 15 nm. Those two tracks look free over all but 34 nm of every 0.54 um,
+and in the crowded rows the router took them: 5_3's marker is the VSS case (edge at 180.720) and the
+shift round's marker the VDD case (edge at 180.900), as were r20's two M3 markers. The same offset
+holds at every strap, because the strap pitch of 5.4 um is 150 M3 tracks.
+
+The wires of net20441 were then taken off and the net routed again on that database, with the guides of
+every other net cleared (3 threads). The router's markers after each pass were 16, 1, 1 and so on, and
+it ended after 20 passes with the same marker at the same place, so a new route of the named nets does
+not clear it, as in r20.
 
 What is left
 ------------
 
-A clean ``make signoff`` of this flow takes about five and a half hours on 14 threads when the shift
-round routes again (r20), so the next run must start early. The marker that the shift round's route
-leaves at x = 180.897, y = 135.793 um came back in the same place in r20 and r22, so its cause lies in
-the cells and the grid at that spot, to be read on the shift round's database. Shift hold read +5.0 ps at
-the shift global route and -3.3 ps routed after the func round, and that drift at the xc_in ports is
-the reason that the round routes at all. core_clk insertion still has 7.6 ps of margin (r20).
+The marker at x = 180.897, y = 135.793 um is the one open item, and its cause is the grid's via stack
+beside it (see above). Commit e79134f centres both M5 straps of each pair on M3 tracks, and run r24
+judges it. Shift hold read +5.0 ps at the shift global route and -3.3 ps routed after the func round,
+and that drift at the xc_in ports is the reason that the shift round routes at all.

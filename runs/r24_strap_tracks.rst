@@ -1,0 +1,57 @@
+Closure run with the straps on the M3 tracks
+============================================
+
+This run is ``make signoff`` in a fresh clone of commit e79134f with an empty build folder, on 14
+OpenROAD threads (``THREADS=14 SIGNOFF_JOBS=14``). Its RTL carries commit 1735b99.
+
+Cause
+-----
+
+Every M3 marker that the detailed router left in r20 and r22 lay beside the M3 pad of a via stack
+from the rails to an M5 strap (runs/r22_repair_padding.rst). Each pad is 0.09 um wide, which covers
+three M3 wires and their two spaces when it is centred on a track (the technology LEF lists 0.09 um in
+its M3 width table). The strap pairs were 3 nm (VSS) and 15 nm (VDD) off the M3 track grid, so the first free
+track beside a pad was 15 nm or 3 nm from it, under the minimum spacing of 18 nm. A long wire on that
+track is legal everywhere except at the pads, one every 0.54 um, and in the crowded rows the router
+left one such conflict after 20 passes.
+
+Change under test
+-----------------
+
+``flow/pdn.tcl`` reads the M3 track grid and the core origin and sets the M5 strap offset so that the
+first strap's centre is on an M3 track (0.297 um in place of 0.3 um). The spacing inside a pair goes
+from 0.072 um to 0.096 um, so that the second strap's centre lies six tracks further on. The strap pitch
+of 5.4 um is 150 tracks, so every strap of the block is then on the grid. Read on the grid stage's
+database, before and after:
+
+.. code-block:: text
+
+   r22   VSS strap centre mod 36 nm = 3 : 23 straps    VDD strap centre mod 36 nm = 15 : 22 straps
+   r24   VSS strap centre mod 36 nm = 0 : 23 straps    VDD strap centre mod 36 nm = 0 : 22 straps
+
+The placement is the same as r22's (global placement ends at the same overflow and HPWL), so the two
+runs differ from the grid onwards only in the routing resources.
+
+Global route
+------------
+
+=====================================  =============  =============
+Figure                                 r22            r24
+=====================================  =============  =============
+func hold buffers at global route      242            251
+func setup, global route               +24.9 ps       +24.5 ps
+shift hold buffers at global route     597            592
+shift hold after repair                +5.0 ps        +1.4 ps
+overflow                               0              0
+M3 resource, global-route cells        913,443        913,273
+=====================================  =============  =============
+
+Detailed route
+--------------
+
+Markers after each pass of the detailed router:
+
+.. code-block:: text
+
+   r22 5_3_route    22943  3997  2968   723   349   275   191   113   100    42    15    15 ...  1
+   r24 5_3_route    22767  2853  2181   468   241   221   103
