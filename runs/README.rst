@@ -203,10 +203,10 @@ Figures that rest on the typical-only SRAM views are estimates.
      - 1 (router, shift ECO round)
      - 9,974
    * - r24_strap_tracks
-     - 5_3_route, run in progress (14 OpenROAD threads)
+     - 5_4_eco, run in progress (14 OpenROAD threads)
      - 24.5 (global route, func)
      - 0.0 (global route, func)
      - 1.4 (shift global route, after repair)
      - 0
-     - see the record
+     - 0 (5_3)
      - not measured

@@ -54,4 +54,8 @@ Markers after each pass of the detailed router:
 .. code-block:: text
 
    r22 5_3_route    22943  3997  2968   723   349   275   191   113   100    42    15    15 ...  1
-   r24 5_3_route    22767  2853  2181   468   241   221   103
+   r24 5_3_route    22767  2853  2181   468   241   221   103    72    59    58     0
+   r20 5_3_route    22204  3049  1951    55     3     1     1     0
+
+The detailed route of r24 ended clean after eleven passes, where r22's kept one marker at a VSS pad
+from the eleventh pass to the twentieth. Antenna checks found no violation.
