@@ -200,10 +200,35 @@ every other net cleared (3 threads). The router's markers after each pass were 1
 it ended after 20 passes with the same marker at the same place, so a new route of the named nets does
 not clear it, as in r20.
 
+Hold drift at the xc_in ports
+-----------------------------
+
+The worst shift hold path, xc_in[500] into u_passthrough.entry[500] at FF, was read on the shift
+global-route database (global route run again, routed estimate) and on the func round's database with
+the shift round's extracted SPEF, with the shift constraints read after the parasitics in both:
+
+=============================================  ===========  ===========
+Part of the path at FF                         estimate     routed
+=============================================  ===========  ===========
+reference register clock (input delay start)   237.5 ps     229.1 ps
+port to D pin, three hold buffers and a gate   57.4 ps      56.3 ps
+entry register clock                           263.0 ps     275.4 ps
+slack                                          +18.7 ps     -3.3 ps
+=============================================  ===========  ===========
+
+The data path moved by 1.1 ps. The entry register's clock came 12.4 ps later, mostly in two long nets
+of the xc_clk shift feed, from place13198 to the mux (10.4 to 17.3 ps of wire) and from the root
+driver to clkbuf_0_clk_xc (13.9 to 22.8 ps). The reference register clocked 8.4 ps earlier, because
+the core_clk tree read 5 to 6 ps faster on its routed wires and a different register lay nearest the
+mean arrival (u_drain.align[45] in place of u_drain.syndrome[2693]). The worst shift endpoint at the
+shift global route was an SRAM pin at +5.0 ps, while the xc_in ports stood at +18.7 ps or more, so the
+drift at these ports is about 22 ps, not the 8.3 ps that the two worst slacks suggest.
+
 What is left
 ------------
 
 The marker at x = 180.897, y = 135.793 um is the one open item, and its cause is the grid's via stack
 beside it (see above). Commit e79134f centres both M5 straps of each pair on M3 tracks, and run r24
-judges it. Shift hold read +5.0 ps at the shift global route and -3.3 ps routed after the func round,
-and that drift at the xc_in ports is the reason that the shift round routes at all.
+judges it. The xc_in ports lose about 22 ps of shift hold at FF from the routed estimate to the
+routed wires, mostly in the xc_clk shift feed's long nets, and that drift is the reason that the shift
+round routes at all.
