@@ -218,7 +218,9 @@ slack                                          +18.7 ps     -3.3 ps
 
 The data path moved by 1.1 ps. The entry register's clock came 12.4 ps later, mostly in two long nets
 of the xc_clk shift feed, from place13198 to the mux (10.4 to 17.3 ps of wire) and from the root
-driver to clkbuf_0_clk_xc (13.9 to 22.8 ps). The reference register clocked 8.4 ps earlier, because
+driver to clkbuf_0_clk_xc (13.9 to 22.8 ps). The first of these, net13198, about 120 um long, read
+22.0 fF of wire on the estimate and 22.5 fF extracted, so the added delay lies in the routed
+resistance, not in coupling. The reference register clocked 8.4 ps earlier, because
 the core_clk tree read 5 to 6 ps faster on its routed wires and a different register lay nearest the
 mean arrival (u_drain.align[45] in place of u_drain.syndrome[2693]). The worst shift endpoint at the
 shift global route was an SRAM pin at +5.0 ps, while the xc_in ports stood at +18.7 ps or more, so the
