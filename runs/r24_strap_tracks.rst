@@ -59,3 +59,25 @@ Markers after each pass of the detailed router:
 
 The detailed route of r24 ended clean after eleven passes, where r22's kept one marker at a VSS pad
 from the eleventh pass to the twentieth. Antenna checks found no violation.
+
+ECO rounds
+----------
+
+=====================================  =============  =============
+Figure                                 r22            r24
+=====================================  =============  =============
+func setup on 5_3, SS                  +1.2 ps        -2.2 ps
+func hold on 5_3                       +0.7 ps        -4.1 ps
+func round, setup repair               none needed    18 cells resized, +25.6 ps
+func round, hold buffers               160            155
+func round, slew buffers               6              9
+markers after the func round's route   0 (12 passes)  0 (13 passes)
+shift hold after the func round        -3.3 ps        -0.3 ps
+shift round, endpoints repaired        236            36
+=====================================  =============  =============
+
+The func round's route read the markers 22453, 3124, 2231, 451, 246, 183, 125, 110, 32, 32, 21, 21 and
+0. After it, the worst shift hold endpoint was u_drain.syndrome[3723]/SI at -0.3 ps, and the xc_in ports
+did not miss. The shift round repairs every endpoint to its 10 ps margin, so it inserted 38 hold
+buffers for 36 endpoints and routes the whole design again for them. The scan_clk feeds read core
+432.6 ps and fab 430.7 ps, within the tolerance, so no trim stage was added.
