@@ -68,7 +68,7 @@ Figure                                 r22            r24
 =====================================  =============  =============
 func setup on 5_3, SS                  +1.2 ps        -2.2 ps
 func hold on 5_3                       +0.7 ps        -4.1 ps
-func round, setup repair, cells       89 to +26.6    18 to +25.6
+func round, cells resized for setup    89 (+26.6 ps)  18 (+25.6 ps)
 func round, hold buffers               160            155
 func round, slew buffers               6              9
 markers after the func round's route   0 (12 passes)  0 (13 passes)
