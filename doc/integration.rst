@@ -4,11 +4,10 @@ Integration notes
 Pitangor-OCM is handed to the chip as a hardened flat block with 14 SRAM
 macros, on a die of 215.1 x 144.7 um. It has a functional mode (func)
 and a scan shift mode (shift). Signals are routed on M2 to M7, and M8 and M9
-carry only the supply. The block is not signed off. Its open item in run r22
-is one router marker at the north-east corner. Timing, slew and capacitance
-are met in both modes at every corner.
+carry only the supply. The block is signed off: run r24 ended SIGNOFF PASS,
+with timing, slew and capacitance met in both modes at every corner.
 
-The figures and the pin order are from run r22 (commit af729f8).
+The figures and the pin order are from run r24 (commit e79134f).
 Figures that rest on the SRAM views are estimates, because the kit gives those
 views at the typical corner only.
 
@@ -44,20 +43,20 @@ the clock pins of the 14 SRAMs and are therefore estimates. fab_clk has no
 insertion limit.
 
 =================================================  ====================  ========
-Clock tree figure, slow corner                     r22                   Limit
+Clock tree figure, slow corner                     r24                   Limit
 =================================================  ====================  ========
-core_clk insertion delay                           338.3 ps (estimate)   350 ps
-core_clk skew                                      59.2 ps (estimate)    80 ps
-dmx_clk insertion delay                            317.2 ps              350 ps
+core_clk insertion delay                           342.1 ps (estimate)   350 ps
+core_clk skew                                      63.0 ps (estimate)    80 ps
+dmx_clk insertion delay                            318.0 ps              350 ps
 dmx_clk skew                                       32.3 ps               80 ps
-xc_clk insertion delay                             226.2 ps              350 ps
-xc_clk skew                                        14.8 ps               80 ps
+xc_clk insertion delay                             206.5 ps              350 ps
+xc_clk skew                                        14.0 ps               80 ps
 fab_clk insertion delay                            112.4 ps              .
-fab_clk skew                                       1.7 ps                80 ps
-dmx_clk to core_clk skew at the crossing flops     30.5 ps               80 ps
-offset left between the core_clk and dmx_clk pins  49.5 ps               .
-scan_clk arrival at the registers in shift         388.0 to 447.1 ps     .
-scan_clk skew across the four roots in shift       59.2 ps               80 ps
+fab_clk skew                                       1.8 ps                80 ps
+dmx_clk to core_clk skew at the crossing flops     26.1 ps               80 ps
+offset left between the core_clk and dmx_clk pins  53.9 ps               .
+scan_clk arrival at the registers in shift         374.3 to 449.8 ps     .
+scan_clk skew across the four roots in shift       75.5 ps               80 ps
 =================================================  ====================  ========
 
 The targets script does not state which of the two trees is the later one at
@@ -107,9 +106,9 @@ low. After any time in shift every domain must be reset before functional
 use.
 
 The 16 scan chains run from scan_in[15:0] to scan_out[15:0] through 10,270
-flops (r22), and a chain that changes clock root passes a lockup latch.
+flops (r24), and a chain that changes clock root passes a lockup latch.
 scan_out is held low outside scan_mode. Shift hold is met at every corner in
-r22, by 8.5 ps at the fast corner.
+r24, by 7.3 ps at the fast corner.
 
 Ports and budgets
 -----------------
@@ -180,13 +179,13 @@ each 256x32 macro, so they are estimates. The worst drop is in the rows of the
 channels between the north-west queue SRAMs.
 
 ====================================================  ====================  ========
-Power figure                                          r22                   Limit
+Power figure                                          r24                   Limit
 ====================================================  ====================  ========
 static IR drop, VDD                                   2.38% (estimate)      3%
 static IR drop, VSS                                   2.15% (estimate)      3%
 share of the block's 3% used, VDD                     79% (estimate)        100%
 share of the block's 3% used, VSS                     72% (estimate)        100%
-power at the workload's activity, typical corner      145.9 mW (estimate)   .
+power at the workload's activity, typical corner      145.7 mW (estimate)   .
 ====================================================  ====================  ========
 
 .. include:: pin_order.rst

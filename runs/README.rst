@@ -203,10 +203,10 @@ Figures that rest on the typical-only SRAM views are estimates.
      - 1 (router, shift ECO round)
      - 9,974
    * - r24_strap_tracks
-     - 5_4_eco, run in progress (14 OpenROAD threads)
-     - 24.5 (global route, func)
-     - 0.0 (global route, func)
-     - 1.4 (shift global route, after repair)
+     - sign-off, SIGNOFF PASS (14 OpenROAD threads)
+     - 15.8 (sign-off, SS func)
+     - 0.0 (sign-off, SS func)
+     - 7.3 (sign-off, FF func and shift)
      - 0
-     - 0 (5_3)
-     - not measured
+     - 0 (router, every route)
+     - 9,954

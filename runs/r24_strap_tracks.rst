@@ -81,3 +81,56 @@ The func round's route read the markers 22453, 3124, 2231, 451, 246, 183, 125, 1
 did not miss. The shift round repairs every endpoint to its 10 ps margin, so it inserted 38 hold
 buffers for 36 endpoints and routes the whole design again for them. The scan_clk feeds read core
 432.6 ps and fab 430.7 ps, within the tolerance, so no trim stage was added.
+
+The shift round's route read 22443, 3081, 1874, 197, 100, 79, 52, 52, 1, 1, 1 and 0 markers. Antenna
+checks found no violation.
+
+Final stages and sign-off
+-------------------------
+
+The VT swap stage found no setup miss (func setup +15.8 ps, hold +7.3 ps) and swapped no cell, and
+both last hold rounds found no miss and handed on their input database, so the shift round's route is
+the final one. The checkout was brought from commit e79134f to commit c80247a while the shift round
+ran. That commit changes only documents and runs/ and empties signoff/pending, whose rows of r20 and
+r22 would have failed as rows with nothing under them. The own checks were started by hand on the
+final database once the views were written, beside the sign-off command, and ``make signoff`` runs
+them again after the command.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  ir           2 of 2 items passed
+   SIGNOFF PASS pitangor_ocm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+   slack setup/func/SS   0.015832 ns, u_drain.s6_info[20]$_DFF_P_/QN to u_drain.s7_lane_errored[0]$_DFF_P_/D
+   slack hold/func/FF    0.00727 ns, u_counters.snap_addr[7]$_DFF_P_/QN to u_counters.u_snapshot.u_macro/addr_in[7]
+   slack hold/shift/SS   0.011039 ns, scan_in[11] to u_drain.syndrome[2867]$_DFF_P_/SI
+   electrical slew/func/FF  0 pins over; worst scan_enable_tile_98/A 0.31 ns (at most 0.32)
+
+===================================  ======================  ======================
+Figure                               r22                     r24
+===================================  ======================  ======================
+setup, SS, func                      +13.2 ps                +15.8 ps
+hold, SS / TT / FF, func             +25.8 / +16.7 / +8.5    +27.8 / +16.7 / +7.3
+hold, SS / TT / FF, shift            +12.0 / +16.7 / +8.5    +11.0 / +15.1 / +7.3
+router markers                       1                       0
+core_clk insertion                   338.3 ps                342.1 ps
+xc_clk insertion                     226.2 ps                206.5 ps
+shift skew across the four roots     59.2 ps                 75.5 ps
+hold buffers                         6,039, 4.54%            5,840, 4.34%
+cell area                            9,974 um2               9,954 um2
+power, workload                      145.9 mW                145.7 mW
+===================================  ======================  ======================
+
+Every own check passed: scan shift through 16 chains of 10,270 flops with 0 wrong bits, the four-state
+run with no unknown control output in 2,826 cycles, the targets of both modes and both failing cases.
+The hold report reads TT hold of +16.7 ps in func and +15.1 ps in shift.
+
+Left
+----
+
+core_clk insertion is 7.9 ps inside its limit, short of the 10 ps that the flow aims to keep, and shift
+skew is 75.5 ps against 80 ps. Both pass, and both are listed in the README as weaknesses. The shift
+round routed the whole design again for a hold miss of 0.3 ps.
