@@ -92,7 +92,7 @@ The VT swap stage found no setup miss (func setup +15.8 ps, hold +7.3 ps) and sw
 both last hold rounds found no miss and handed on their input database, so the shift round's route is
 the final one. The checkout was brought from commit e79134f to commit c80247a while the shift round
 ran. That commit changes only documents and runs/ and empties signoff/pending, whose rows of r20 and
-r22 would have failed as rows with nothing under them. The own checks were started by hand on the
+r22 would have failed as rows with nothing under them. The own checks were run on the
 final database once the views were written, beside the sign-off command, and ``make signoff`` runs
 them again after the command.
 
