@@ -126,7 +126,8 @@ power, workload                      145.9 mW                145.7 mW
 
 Every own check passed: scan shift through 16 chains of 10,270 flops with 0 wrong bits, the four-state
 run with no unknown control output in 2,826 cycles, the targets of both modes and both failing cases.
-The hold report reads TT hold of +16.7 ps in func and +15.1 ps in shift.
+The hold report reads TT hold of +16.7 ps in func and +15.1 ps in shift. ``make signoff`` ran the own
+checks again after the command, and ended with exit status 0 after 338 minutes.
 
 Left
 ----
