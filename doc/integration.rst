@@ -82,8 +82,8 @@ core_rst_n  core_clk  west   Queues, contexts, registers and drop counters are c
                              and TTI memories are cleared in 256 core_clk cycles, and STATUS.READY is
                              set at the end. Until then ingress words are dropped without being
                              counted and every AHB transfer is answered with ERROR.
-dmx_rst_n   dmx_clk   west   No word is accepted. Words already queued are drained and reported
-                             normally.
+dmx_rst_n   dmx_clk   west   No word is accepted or counted. Words already queued are drained and
+                             reported normally.
 xc_rst_n    xc_clk    north  xc_out is zero. After release xc_out follows xc_in two cycles late,
                              from the second edge on which the logic runs.
 fab_rst_n   fab_clk   east   Every transfer started in reset is answered with ERROR and has no

@@ -91,18 +91,18 @@ State       Behaviour
 hunt        Every word is searched for the FAS at each byte position. A match
             fixes the frame start and enters presync.
 presync     The FAS is checked where the next frame must start. A match enters
-            sync. A miss returns to hunt, and the search resumes with the next
-            word.
+            sync. A miss returns to hunt.
 sync        The FAS is checked at every frame start. A frame whose FAS does not
             match has its fas_error bit set. On the fifth frame in a row whose
             FAS does not match, out-of-frame is declared and the client enters
             hunt.
 ==========  ===================================================================
 
-The FAS check compares all six bytes. After a presync miss or an
-out-of-frame the search starts again with the client's next word. After a
-restart or core reset every client is in hunt. Note that the search takes the
-FAS wherever it lies, including across the boundary between two words of the
+The FAS check compares all six bytes. After a presync miss or an out-of-frame
+the search takes only a FAS that starts at or after the first byte of the word
+that follows the one holding the last byte of the missed FAS. After a restart
+or core reset every client is in hunt. Note that the search takes the FAS
+wherever it lies, including across the boundary between two words of the
 client.
 
 Descrambling
@@ -159,8 +159,8 @@ Bit 1 is the most significant bit of the byte. The BIP-8 of frame n is the
 bitwise XOR of every byte in columns 15 to 3,824 of all four rows of frame n
 and is carried in frame n + 2. The BIP-8 check of a frame is made only when it
 is in sync and the two frames before it were received whole in presync or sync
-since the client last entered presync. The check counts the differing bits
-(0 to 8).
+since the client last entered presync. The frame whose FAS is found in hunt
+counts as received in presync. The check counts the differing bits (0 to 8).
 
 Trail trace
 ~~~~~~~~~~~
@@ -168,18 +168,18 @@ Trail trace
 The TTI is checked only while the client is in sync and in multiframe. The byte
 of a frame is byte (received MFAS mod 64) of the trace. A multiframe is
 complete when the indices 0 to 63 arrive in order, each in a frame received in
-sync and in multiframe. Each TTI byte is stored in the received TTI memory of
-the client and compared with the byte stored there one multiframe earlier. A
-complete multiframe that equals the one before it raises the match count by
-one, and any other complete multiframe sets it to zero. When the match count
-reaches two, three identical complete multiframes have been received, and the
-received TTI is accepted. It is copied to the accepted TTI memory, and the
-tti_accepted bit of that frame's record is set. The match count then stays at
-two until a multiframe differs. The first complete multiframe after the check
-starts (after a restart, core reset, or a loss of sync or multiframe) only
-fills the received TTI memory and sets the match count to zero. A complete
-multiframe that differs from the one before it sets the tti_unstable bit of its
-last frame's record.
+sync and in multiframe (a frame in sync whose record shows out_of_multiframe
+clear). Each TTI byte is stored in the received TTI memory of the client and
+compared with the byte stored there one multiframe earlier. A complete
+multiframe that equals the one before it raises the match count by one, and any
+other complete multiframe sets it to zero. When the match count reaches two,
+three identical complete multiframes have been received, and the received TTI
+is accepted. It is copied to the accepted TTI memory, and the tti_accepted bit
+of that frame's record is set. The match count then stays at two until a
+multiframe differs. The first complete multiframe after the check starts (after
+a restart, core reset, or a loss of sync or multiframe) only fills the received
+TTI memory and sets the match count to zero. A complete multiframe that differs
+from the one before it sets the tti_unstable bit of its last frame's record.
 
 Event record
 ~~~~~~~~~~~~
@@ -209,7 +209,8 @@ Bits     Field                Meaning
 
 In the out-of-frame record fec_errored, bip_errors, bei_biae, bdi, iae,
 tti_accepted and tti_unstable are zero, fas_error, out_of_frame and
-out_of_multiframe are one, and mfas is the expected MFAS.
+out_of_multiframe are one, and mfas is the expected MFAS (out of multiframe,
+the previous frame's MFAS plus one).
 
 A record leaves within 22 core_clk cycles of its frame's last word when that
 word meets empty queues and an idle drain. The count starts at the dmx_clk
@@ -263,16 +264,17 @@ four core_clk cycles may merge.
 AHB-Lite slave
 --------------
 
-The slave takes every transfer as a single one. Only 32-bit transfers at
-word-aligned addresses are accepted. HBURST, HPROT and HMASTLOCK are not ports.
-A transfer starts when ahb_hsel, ahb_htrans[1] and ahb_hready are high at a
-fab_clk edge. IDLE and BUSY transfers get a zero-wait OKAY response. Every other
-transfer is passed to the core domain, which decides the response, so the
+The slave takes every transfer as a single one. Only 32-bit transfers at word-
+aligned addresses are accepted. HBURST, HPROT and HMASTLOCK are not ports. A
+transfer starts when ahb_hsel, ahb_htrans[1] and ahb_hready are high at a
+fab_clk edge. IDLE and BUSY transfers get a zero-wait OKAY response. Every
+other transfer is passed to the core domain, which decides the response, so the
 slave inserts wait states (ahb_hreadyout low) until the core domain has
 answered. An OKAY response ends with ahb_hreadyout high and ahb_hresp low, and
 for a read carries the data on ahb_hrdata in that cycle. An ERROR response
 takes two cycles, the first with ahb_hresp high and ahb_hreadyout low and the
-second with both high. A transfer that gets ERROR has no effect.
+second with both high. A transfer that gets ERROR has no effect. ahb_hreadyout
+is high whenever no response is due.
 
 A transfer gets ERROR when any of these holds:
 
@@ -305,12 +307,14 @@ Address                 Name                 Access  Content
 0x1000 + 64c + 4w       ACCEPTED_TTI         RO      accepted TTI bytes 4w to 4w + 3 of client c
 ======================  ===================  ======  ===========================================================
 
-Unused register bits read as zero and ignore writes. In the TTI windows byte
-4w is in bits [31:24] and byte 4w + 3 in bits [7:0]. READY is set once the
+Unused register bits read as zero and ignore writes. In the TTI windows byte 4w
+is in bits [31:24] and byte 4w + 3 in bits [7:0]. READY is set once the
 memories have been cleared after a core reset. IN_FRAME is set by every record
 with out_of_frame clear and cleared by a record with out_of_frame set, by a
-restart of the client and by core reset. The two drop counters are 32 bits and
-wrap. OVERFLOW_FLAGS bits are cleared by writing one.
+restart of the client and by core reset. IN_FRAME changes with the record at
+evt_record. The two drop counters are 32 bits and wrap. A dropped word is
+counted within 8 core_clk cycles of the dmx_clk edge that samples it.
+OVERFLOW_FLAGS bits are cleared by writing one.
 
 TTI_GENERATION of a client steps by one when the copy of an accepted TTI
 starts and by one when it ends. The copy takes 16 core_clk cycles or more.
@@ -374,12 +378,12 @@ core_rst_n  Queues, contexts, registers and drop counters are cleared, CLIENT_EN
             counted and every AHB transfer is answered with ERROR. A pm_tick level present at release
             starts no copy, since only a change after release counts. A pair offered on dmx_clk
             during or before the release is not queued.
-dmx_rst_n   No word is accepted while the demapper domain is in reset. Words already queued are
-            drained and reported normally.
+dmx_rst_n   No word is accepted or counted while the demapper domain is in reset. Words already
+            queued are drained and reported normally.
 xc_rst_n    xc_out is zero while the cross-connect domain is in reset. After release xc_out follows
             xc_in two cycles late, from the second edge on which the logic runs.
 fab_rst_n   Every transfer started while the fabric domain is in reset is answered with ERROR and has
-            no effect, ahb_hreadyout is high when no response is due, and register contents are kept.
+            no effect, and register contents are kept.
             A transfer that was waiting for the core domain when the fabric reset began is answered
             with ERROR. If it was a write, it may have been applied.
 ==========  =========================================================================================
