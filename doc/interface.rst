@@ -215,12 +215,19 @@ the previous frame's MFAS plus one).
 A record leaves within 22 core_clk cycles of its frame's last word when that
 word meets empty queues and an idle drain. The count starts at the dmx_clk
 rising edge that samples the word holding the frame's last byte at dmx_data and
-ends at the core_clk rising edge that asserts evt_valid with the record. The
-bound includes the load of the client's context from the context store, which
-an idle drain still needs when no working set holds the client. Under load the
-record is later by the time that word waits in its client's queue.
-Records of one client leave in frame order. Records never wait for each other
-or for the counter memory.
+ends at the core_clk rising edge that asserts evt_valid with the record. For
+the out-of-frame record the count starts at the dmx_clk edge that samples the
+word holding the last byte of the fifth missed FAS. The bound includes the load
+of the client's context from the context store, which an idle drain still needs
+when no working set holds the client. Under load the record is later by the
+time that word waits in its client's queue.
+
+When the word that holds the fifth missed FAS also ends a frame in sync, it
+gives two records. The out-of-frame record then follows the frame's record in
+the first cycle in which no other record leaves, so with an idle drain it
+leaves at most 23 cycles after that word. Records of one client leave in frame
+order. Apart from that out-of-frame record, records never wait for each other,
+and no record waits for the counter memory.
 
 Counters
 --------

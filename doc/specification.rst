@@ -93,9 +93,10 @@ client to the context store and loads the next one. The aligner finds the FAS
 and rotates the bytes so that byte i of each word is codeword i of the row. The
 descrambler removes the frame-synchronous scrambling. The syndrome unit
 updates all 256 syndromes of the word's set every cycle and flags the errored
-lanes at each row end. The overhead unit accumulates the BIP-8, captures the SM
-bytes, and passes the TTI byte to the TTI unit. The event unit gathers the
-results of each frame per client and sends the record.
+lanes at each row end. The overhead unit accumulates and checks the BIP-8 and
+captures the SM status byte. The TTI unit takes the TTI byte that the aligner
+picks from the word that holds it. The event unit gathers the results of each
+frame per client and sends the record.
 
 Drain pipeline
 ~~~~~~~~~~~~~~
@@ -121,8 +122,9 @@ The queue's address register is loaded from the scheduler's next issue on
 the same edge as S0. The SRAM outputs can therefore be registered directly,
 and the word still reaches S3 three cycles after its issue. The record of a
 frame leaves nine cycles after the issue of the word that holds the frame's
-last byte. Because the record path has no arbitration, these nine cycles hold
-under any traffic. An assertion in the drain checks that the word reaches S7
+last byte. The record path has no arbitration except for the out-of-frame
+record described under Frame checks, so these nine cycles hold under any
+traffic. An assertion in the drain checks that the word reaches S7
 exactly seven cycles after its issue. The ingress registers, the queue write,
 the scheduler and any context load take the rest of the event latency.
 
@@ -151,10 +153,33 @@ The record therefore leaves 22 cycles after T. A last word that is word 0 of
 its pair leaves one cycle earlier, and a client that a set holds skips the five
 cycles from the swap start to phase 10.
 
+Frame checks
+~~~~~~~~~~~~
+
+The aligner forms each aligned word from the last 15 bytes of the client's
+previous word (the residue) and its current word. The first aligned word of a
+frame that starts at byte k of a word (k = 1 to 15) is therefore formed only
+with the client's next word. For k = 1 to 10 the whole FAS of that frame lies
+in the word that ends the previous frame, and for k = 1 to 8 its MFAS and TTI
+bytes as well. The FAS check, with the presync miss or out-of-frame that it can
+give, and the multiframe check with the TTI byte are made in the word that
+holds those bytes, so that none of them waits for another word of the client.
+The frame start still marks the first aligned word for the descrambler, the
+syndromes and the BIP-8.
+
+When out-of-frame is declared in the last word of a frame in sync, that word
+gives two records. The frame's record leaves at S9, and the out-of-frame record
+follows in the first cycle in which no other record leaves. With an idle drain
+that is the next cycle, so in the longest case above the out-of-frame record
+leaves 23 cycles after T.
+
+The BIP-8 count of whole frames restarts at every frame found in hunt, which
+can start in the word right after the last word of the old alignment.
+
 Context swap
 ~~~~~~~~~~~~
 
-The context of one client is 2,235 bits (control fields of 187 bits, and 2,048
+The context of one client is 2,234 bits (control fields of 186 bits, and 2,048
 syndrome bits). The store is two 64x256 single-port SRAMs side by side, which
 form 64 rows of 512 bits, and each client takes five rows. Row 0 of a client
 holds the control fields, and rows 1 to 4 hold four lanes of syndromes each.
@@ -284,7 +309,7 @@ WORK_SETS is 2. One set idles ten cycles at every change of client and carries
 78.8 Gb/s, which misses the throughput of 128 Gb/s that the workload must
 sustain. Counted without synthesis buffers, as the sign-off size check counts
 them, two sets give 54,300 cells and one set 40,800, so two sets also come
-nearer the estimate. The second set costs 2,235 flops and the select and
+nearer the estimate. The second set costs 2,234 flops and the select and
 write-back of every field.
 
 Floorplan

@@ -76,19 +76,15 @@ module ocm_aligner
   // window bytes 10 to 14 are residue, which is not searched before the
   // client has seen its first word
   logic [15:0] hunt_hits;
-  logic [15:0] fresh_hits;
-  hunt_t       hunt_any;
-  hunt_t       hunt_fresh;
+  hunt_t       hunt;
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
       hunt_hits[i] = fas_at[i + 10] & (ctx.residue_valid | (i >= 5));
-      fresh_hits[i] = fas_at[i + 10] & (i >= 5);
     end
   end
 
-  assign hunt_any = search(hunt_hits, window);
-  assign hunt_fresh = search(fresh_hits, window);
+  assign hunt = search(hunt_hits, window);
 
   // frame position
   logic       at_pending;
@@ -96,13 +92,10 @@ module ocm_aligner
   logic       at_frame_end;
   logic [1:0] step_row;
   logic [7:0] step_row_word;
-  logic       fas_ok;
 
   assign at_pending = ctx.row_word == ROW_WORD_PENDING;
   assign at_frame_start = ctx.row == 2'd0 && ctx.row_word == 8'd0;
   assign at_frame_end = ctx.row == LAST_ROW && ctx.row_word == LAST_ROW_WORD;
-  // ctx.offset holds the rotate amount of the frame, not its start byte
-  assign fas_ok = fas_at[{1'b0, ctx.offset}];
 
   always_comb begin
     if (ctx.row_word == LAST_ROW_WORD) begin
@@ -114,12 +107,37 @@ module ocm_aligner
     end
   end
 
+  // check points
+  // A frame that starts at received bytes 1 to 10 (offset 0 to 9) has the
+  // whole FAS of the next frame in its last word, and for bytes 1 to 8 also
+  // the MFAS and TTI bytes. Those checks are made in that word, because the
+  // first aligned word of the next frame waits for the client's next word,
+  // which may not come for a long time.
+  logic       fas_early;
+  logic       mfas_early;
+  logic       fas_check;
+  logic       mfas_check;
+  logic       fas_ok;
+  logic       fas_found;
+  logic [4:0] mfas_select;
+
+  assign fas_early = ctx.offset < 4'd10;
+  assign mfas_early = ctx.offset < 4'd8;
+  assign fas_check = fas_early ? at_frame_end : at_frame_start;
+  assign mfas_check = mfas_early ? at_frame_end : at_frame_start;
+
+  // ctx.offset holds the rotate amount of the frame, not its start byte
+  assign fas_ok = fas_at[{1'b0, ctx.offset}];
+  assign fas_found = fas_at[{fas_early, ctx.offset}];
+  assign mfas_select = {mfas_early && at_frame_end, ctx.offset};
+
   // the mfas of a frame found in hunt at window bytes 10 to 15 is taken
   // from the residue one word later, to keep it off the search path
   logic       at_late_mfas;
   logic [7:0] late_mfas;
 
-  assign at_late_mfas = ctx.row == 2'd0 && ctx.row_word == 8'd1 && ctx.offset >= 4'd10;
+  assign at_late_mfas = ctx.frame_state == FRAME_PRESYNC && ctx.row == 2'd0 && ctx.row_word == 8'd1 &&
+                        ctx.offset >= 4'd10;
   assign late_mfas = ~pick_byte(window, {1'b0, ctx.offset - 4'd10});
 
   // multiframe check
@@ -128,25 +146,29 @@ module ocm_aligner
   logic       multiframe_lost;
   logic [2:0] mfas_misses;
   logic [7:0] mfas_expected;
+  logic [7:0] tti_received;
 
   // every candidate mfas is compared and incremented ahead of the offset
   // select, because this is the longest path of the stage
-  logic [15:0]      candidate_match;
-  logic [15:0][7:0] candidate_mfas;
-  logic [15:0][7:0] candidate_next;
+  logic [23:0]      candidate_match;
+  logic [23:0][7:0] candidate_mfas;
+  logic [23:0][7:0] candidate_next;
+  logic [23:0][7:0] candidate_tti;
   logic [7:0]       mfas_received_next;
 
   always_comb begin
-    for (int p = 0; p < 16; p++) begin
+    for (int p = 0; p < 24; p++) begin
       candidate_mfas[p] = ~window[247 - 8*(p + 6) -: 8];
       candidate_next[p] = candidate_mfas[p] + 8'd1;
       candidate_match[p] = candidate_mfas[p] == ctx.mfas_expected;
+      candidate_tti[p] = ~window[247 - 8*(p + 7) -: 8];
     end
   end
 
-  assign mfas_received = candidate_mfas[ctx.offset];
-  assign mfas_received_next = candidate_next[ctx.offset];
-  assign mfas_match = candidate_match[ctx.offset];
+  assign mfas_received = candidate_mfas[mfas_select];
+  assign mfas_received_next = candidate_next[mfas_select];
+  assign mfas_match = candidate_match[mfas_select];
+  assign tti_received = candidate_tti[mfas_select];
 
   always_comb begin
     multiframe_lost = 1'b0;
@@ -167,23 +189,13 @@ module ocm_aligner
     end
   end
 
-  // search restart
   // After a presync miss or an out-of-frame the search starts again with the
-  // word after the one that holds the last FAS byte. For a frame that starts
-  // at received bytes 1 to 10 that word is the current one (the FAS lies in
-  // the residue), so it is searched at once without the residue. Otherwise
-  // the next word is searched without the residue.
-  logic fas_in_residue;
+  // word after the one that holds the last FAS byte, without the residue.
   logic restart_search;
-  logic search_now;
-  hunt_t hunt;
 
-  assign fas_in_residue = ctx.offset < 4'd10;
-  assign restart_search = at_frame_start && !fas_ok &&
+  assign restart_search = fas_check && !fas_found &&
                           (ctx.frame_state == FRAME_PRESYNC ||
                            (ctx.frame_state == FRAME_SYNC && ctx.fas_misses == LAST_FAS_MISS));
-  assign search_now = ctx.frame_state == FRAME_HUNT || (restart_search && fas_in_residue);
-  assign hunt = ctx.frame_state == FRAME_HUNT ? hunt_any : hunt_fresh;
 
   // state machine
   always_comb begin
@@ -194,10 +206,27 @@ module ocm_aligner
     info = '0;
 
     unique case (ctx.frame_state)
-      // searched below
-      FRAME_HUNT: ;
+      FRAME_HUNT: begin
+        rotate = hunt.offset;
+        if (hunt.found) begin
+          ctx_next.frame_state = FRAME_PRESYNC;
+          ctx_next.offset = hunt.offset;
+          ctx_next.fas_misses = 3'd0;
+          ctx_next.row = 2'd0;
+          if (hunt.starts_here) begin
+            ctx_next.row_word = 8'd1;
+            info.tracked = 1'b1;
+            info.frame_start = 1'b1;
+            info.out_of_multiframe = 1'b1;
+            info.tti_valid = 1'b1;
+            info.mfas = hunt.mfas;
+          end else begin
+            ctx_next.row_word = ROW_WORD_PENDING;
+          end
+        end
+      end
 
-      FRAME_PRESYNC: begin
+      FRAME_PRESYNC, FRAME_SYNC: begin
         if (at_pending) begin
           ctx_next.row = 2'd0;
           ctx_next.row_word = 8'd1;
@@ -207,10 +236,11 @@ module ocm_aligner
           info.tracked = 1'b1;
           info.frame_start = 1'b1;
           info.out_of_multiframe = 1'b1;
+          info.tti_valid = 1'b1;
           info.mfas = mfas_received;
-        end else if (restart_search) begin
+        end else if (restart_search && at_frame_start) begin
           ctx_next.frame_state = FRAME_HUNT;
-          ctx_next.residue_valid = fas_in_residue;
+          ctx_next.residue_valid = 1'b0;
         end else begin
           if (at_late_mfas) begin
             ctx_next.multiframe_lost = 1'b1;
@@ -220,52 +250,47 @@ module ocm_aligner
           ctx_next.row = step_row;
           ctx_next.row_word = step_row_word;
           info.tracked = 1'b1;
+          info.in_sync = ctx.frame_state == FRAME_SYNC || at_frame_start;
           info.row = ctx.row;
           info.row_word = ctx.row_word;
           info.frame_end = at_frame_end;
+
+          // fas and mfas of the frame that starts next
+          if (restart_search) begin
+            ctx_next.frame_state = FRAME_HUNT;
+            ctx_next.residue_valid = 1'b0;
+          end else begin
+            if (fas_check) begin
+              ctx_next.frame_state = FRAME_SYNC;
+              ctx_next.fas_misses = fas_found ? 3'd0 : ctx.fas_misses + 3'd1;
+            end
+            if (mfas_check) begin
+              ctx_next.multiframe_lost = multiframe_lost;
+              ctx_next.mfas_misses = mfas_misses;
+              ctx_next.mfas_expected = mfas_expected;
+              info.tti_valid = 1'b1;
+              info.multiframe_start_ok = !multiframe_lost;
+              info.mfas = mfas_received;
+            end
+          end
+
           if (at_frame_start) begin
-            ctx_next.frame_state = FRAME_SYNC;
-            ctx_next.multiframe_lost = multiframe_lost;
-            ctx_next.mfas_misses = mfas_misses;
-            ctx_next.mfas_expected = mfas_expected;
-            info.in_sync = 1'b1;
             info.frame_start = 1'b1;
-            info.out_of_multiframe = multiframe_lost;
-            info.multiframe_start_ok = !multiframe_lost;
+            info.fas_error = !fas_ok;
+            info.out_of_multiframe = mfas_early ? ctx.multiframe_lost : multiframe_lost;
             info.mfas = mfas_received;
           end
         end
-      end
 
-      FRAME_SYNC: begin
-        if (restart_search) begin
-          ctx_next.frame_state = FRAME_HUNT;
-          ctx_next.residue_valid = fas_in_residue;
+        // The out-of-frame record takes the word info, which also carries the
+        // end of the last frame in sync when the missed FAS lies in that word.
+        if (restart_search && ctx.frame_state == FRAME_SYNC) begin
           ctx_next.multiframe_lost = 1'b1;
           ctx_next.mfas_misses = 3'd0;
           info.fas_error = 1'b1;
           info.oof_declared = 1'b1;
           info.out_of_multiframe = 1'b1;
           info.mfas = ctx.mfas_expected;
-        end else begin
-          ctx_next.row = step_row;
-          ctx_next.row_word = step_row_word;
-          info.tracked = 1'b1;
-          info.in_sync = 1'b1;
-          info.row = ctx.row;
-          info.row_word = ctx.row_word;
-          info.frame_end = at_frame_end;
-          if (at_frame_start) begin
-            ctx_next.fas_misses = fas_ok ? 3'd0 : ctx.fas_misses + 3'd1;
-            ctx_next.multiframe_lost = multiframe_lost;
-            ctx_next.mfas_misses = mfas_misses;
-            ctx_next.mfas_expected = mfas_expected;
-            info.frame_start = 1'b1;
-            info.fas_error = !fas_ok;
-            info.out_of_multiframe = multiframe_lost;
-            info.multiframe_start_ok = !multiframe_lost;
-            info.mfas = mfas_received;
-          end
         end
       end
 
@@ -274,29 +299,7 @@ module ocm_aligner
       end
     endcase
 
-    // A frame found in the word of an out-of-frame shares its word info with
-    // the out-of-frame record, which keeps its own MFAS. The found frame is
-    // not in sync, so no record reads that MFAS.
-    if (search_now) begin
-      rotate = hunt.offset;
-      if (hunt.found) begin
-        ctx_next.frame_state = FRAME_PRESYNC;
-        ctx_next.offset = hunt.offset;
-        ctx_next.fas_misses = 3'd0;
-        ctx_next.row = 2'd0;
-        if (hunt.starts_here) begin
-          ctx_next.row_word = 8'd1;
-          info.tracked = 1'b1;
-          info.frame_start = 1'b1;
-          info.out_of_multiframe = 1'b1;
-          if (!info.oof_declared) begin
-            info.mfas = hunt.mfas;
-          end
-        end else begin
-          ctx_next.row_word = ROW_WORD_PENDING;
-        end
-      end
-    end
+    info.tti = tti_received;
   end
 
 endmodule

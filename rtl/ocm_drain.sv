@@ -206,7 +206,6 @@ module ocm_drain
   logic [LANES-1:0] lane_errored;
   logic bip_checked;
   logic [3:0] bip_errors;
-  logic [7:0] sm_tti;
   logic [7:0] sm_status;
   // the events unit takes the MFAS from the word info
   /* verilator lint_off UNUSEDSIGNAL */
@@ -223,7 +222,6 @@ module ocm_drain
     .ctx_next(overhead_next),
     .bip_checked(bip_checked),
     .bip_errors(bip_errors),
-    .sm_tti(sm_tti),
     .sm_status(sm_status),
     .mfas(overhead_mfas)
   );
@@ -248,9 +246,10 @@ module ocm_drain
     s7_lane_errored <= lane_errored;
     s7_bip_checked <= bip_checked;
     s7_bip_errors <= bip_errors;
-    s7_sm_tti <= sm_tti;
     s7_sm_status <= sm_status;
   end
+
+  assign s7_sm_tti = s7_info.tti;
 
   // write-back to the word's set
   always_comb begin

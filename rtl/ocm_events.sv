@@ -90,8 +90,31 @@ module ocm_events
   logic [CLIENTS-1:0]      frame_tti_accepted;
   logic [CLIENTS-1:0]      frame_tti_unstable;
   logic                    s8_record;
+  logic                    s8_oof_only;
 
   assign s8_record = s8_valid && (s8_frame_end || s8_oof) && !restart_wide[s8_client];
+  assign s8_oof_only = s8_oof && !s8_frame_end;
+
+  // An out-of-frame declared in the last word of a frame in sync follows
+  // that frame's record, in the first cycle that no word's record takes.
+  logic [CLIENTS-1:0]      oof_waiting;
+  logic [CLIENTS-1:0][5:0] oof_waiting_mfas;
+  logic                    send_waiting;
+  logic [3:0]              waiting_client;
+  logic [5:0]              waiting_mfas;
+
+  always_comb begin
+    waiting_client = '0;
+    waiting_mfas = '0;
+    for (int c = CLIENTS - 1; c >= 0; c--) begin
+      if (oof_waiting[c]) begin
+        waiting_client = 4'(c);
+        waiting_mfas = oof_waiting_mfas[c];
+      end
+    end
+  end
+
+  assign send_waiting = !s8_record && oof_waiting != '0;
 
   for (genvar c = 0; c < CLIENTS; c++) begin : g_client
     logic hit;
@@ -136,9 +159,27 @@ module ocm_events
 
     always_ff @(posedge clk) begin
       if (rst || client_restart[c]) begin
+        oof_waiting[c] <= 1'b0;
+      end else if (s8_record && s8_client == 4'(c) && s8_frame_end && s8_oof) begin
+        oof_waiting[c] <= 1'b1;
+      end else if (send_waiting && waiting_client == 4'(c)) begin
+        oof_waiting[c] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (hit && s8_oof) begin
+        oof_waiting_mfas[c] <= s8_mfas;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst || client_restart[c]) begin
         in_frame[c] <= 1'b0;
       end else if (s8_record && s8_client == 4'(c)) begin
-        in_frame[c] <= !s8_oof;
+        in_frame[c] <= !s8_oof_only;
+      end else if (send_waiting && waiting_client == 4'(c)) begin
+        in_frame[c] <= 1'b0;
       end
     end
   end
@@ -152,7 +193,13 @@ module ocm_events
   always_comb begin
     record_next = '0;
     record_next.client = s8_client;
-    if (s8_oof) begin
+    if (send_waiting) begin
+      record_next.client = waiting_client;
+      record_next.fas_error = 1'b1;
+      record_next.out_of_frame = 1'b1;
+      record_next.out_of_multiframe = 1'b1;
+      record_next.mfas = waiting_mfas;
+    end else if (s8_oof_only) begin
       record_next.fas_error = 1'b1;
       record_next.out_of_frame = 1'b1;
       record_next.out_of_multiframe = 1'b1;
@@ -181,8 +228,8 @@ module ocm_events
       evt_valid <= 1'b0;
       evt_record <= '0;
     end else begin
-      evt_valid <= s8_record;
-      if (s8_record) begin
+      evt_valid <= s8_record || send_waiting;
+      if (s8_record || send_waiting) begin
         evt_record <= record_next;
       end
     end

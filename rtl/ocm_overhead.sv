@@ -9,7 +9,6 @@ module ocm_overhead
   output overhead_ctx_t ctx_next,
   output logic          bip_checked,
   output logic [3:0]    bip_errors,
-  output logic [7:0]    sm_tti,
   output logic [7:0]    sm_status,
   output logic [7:0]    mfas
 );
@@ -23,7 +22,6 @@ module ocm_overhead
 
   // sm field of the frame start word
   assign mfas = bytes[15 - MFAS_BYTE];
-  assign sm_tti = bytes[15 - TTI_BYTE];
   assign sm_status = bytes[15 - STATUS_BYTE];
 
   // bip-8 of this word's opu bytes
@@ -55,8 +53,10 @@ module ocm_overhead
   logic [1:0] whole_frames;
   logic [7:0] bip_difference;
 
+  // A frame start out of sync is the first frame found in hunt, which can
+  // follow the last word of the old alignment with no untracked word between.
   always_comb begin
-    if (!ctx.row_tracked) begin
+    if (!info.in_sync) begin
       whole_frames = 2'd0;
     end else if (ctx.bip_frames == 2'd2) begin
       whole_frames = 2'd2;
@@ -79,14 +79,11 @@ module ocm_overhead
 
   always_comb begin
     ctx_next = ctx;
-    if (!info.tracked) begin
-      ctx_next = '0;
-    end else if (info.frame_start) begin
+    if (info.frame_start) begin
       ctx_next.bip_sum = opu_parity;
       ctx_next.bip_previous = ctx.bip_sum;
       ctx_next.bip_frames = whole_frames;
-      ctx_next.row_tracked = 1'b1;
-    end else begin
+    end else if (info.tracked) begin
       ctx_next.bip_sum = ctx.bip_sum ^ opu_parity;
     end
   end

@@ -16,7 +16,6 @@ package ocm_pkg;
 
   // overhead positions in the aligned word 0 of row 0
   localparam int MFAS_BYTE = 6;
-  localparam int TTI_BYTE = 7;
   localparam int BIP_BYTE = 8;
   localparam int STATUS_BYTE = 9;
 
@@ -55,7 +54,6 @@ package ocm_pkg;
     logic [7:0] bip_sum;
     logic [7:0] bip_previous;
     logic [1:0] bip_frames;
-    logic row_tracked;
   } overhead_ctx_t;
 
   // syndromes, used at stage 6: lane, then syndrome index, then byte
@@ -83,6 +81,8 @@ package ocm_pkg;
     logic out_of_multiframe;
     logic multiframe_start_ok;
     logic [7:0] mfas;
+    logic tti_valid;
+    logic [7:0] tti;
   } word_info_t;
 
   // event record layout

@@ -78,8 +78,8 @@ module ocm_tti
   logic [5:0] s7_index;
 
   assign s7_take = s7_valid && sweep_done && !restart_wide[s7_client];
-  assign s7_frame_ok = s7_info.frame_start && s7_info.multiframe_start_ok;
-  assign s7_frame_lost = (s7_info.frame_start && !s7_info.multiframe_start_ok) || s7_info.oof_declared;
+  assign s7_frame_ok = s7_info.tti_valid && s7_info.multiframe_start_ok;
+  assign s7_frame_lost = (s7_info.tti_valid && !s7_info.multiframe_start_ok) || s7_info.oof_declared;
   assign s7_index = s7_info.mfas[5:0];
 
   // per-client check state
