@@ -929,6 +929,68 @@
       wait_core(100);
     stop_traffic();
     check_all(10'b1);
+    bip_after_immediate_search();
+  endtask
+
+  // A FAS found in the word that declares out-of-frame or ends presync starts the count of whole frames again, so
+  // the first frame in sync after it has no BIP-8 check. Its carried BIP-8 is flipped to expose a check that is made.
+  task automatic bip_after_immediate_search();
+    int clients[$];
+    int leads[3];
+    int first_records[CLIENTS];
+    otu_source source;
+    longint start;
+    bit entered;
+
+    // 16 - k bytes put every later FAS at byte 0 of the word after the one where it is expected
+    leads = '{2, 10, 6};
+    for (int i = 0; i < 3; i++)
+      start_stream(i + 1, leads[i], 40 * i);
+
+    // clients 1 and 2 lose frame at frame 7 and sync again on frame 8
+    for (int c = 1; c < 3; c++) begin
+      source = sources[c];
+      source.touch(3);
+      source.plans[3].slip_bytes = 16 - leads[c - 1];
+      source.touch(8);
+      source.plans[8].bip_flip = 8'h1F;
+    end
+
+    // client 3 misses in presync at frame 1 and syncs on frame 2
+    source = sources[3];
+    source.touch(1);
+    source.plans[1].slip_bytes = 16 - leads[2];
+    source.touch(2);
+    source.plans[2].bip_flip = 8'h1F;
+
+    start = core_cycle;
+    write_enable(10'b1111);
+    clients = '{1, 2, 3};
+    set_traffic(clients, 1, 1);
+    while (sources[1].frame_number < 10 || sources[2].frame_number < 10)
+      wait_core(100);
+    stop_traffic();
+    drain();
+
+    // first record after the restart and after each out-of-frame record
+    for (int c = 1; c < 4; c++) begin
+      entered = 1;
+      first_records[c] = 0;
+      foreach (record_log[r])
+        if (record_log[r].client == c && record_log[r].cycle >= start) begin
+          if (entered && !record_log[r].record.out_of_frame) begin
+            first_records[c]++;
+            if (record_log[r].record.bip_errors != 0)
+              fail($sformatf("client %0d, first frame in sync after presync (mfas %0d): bip_errors %0d, expected 0",
+                             c, record_log[r].record.mfas, record_log[r].record.bip_errors));
+          end
+          entered = record_log[r].record.out_of_frame;
+        end
+      if (first_records[c] != (c < 3 ? 2 : 1))
+        fail($sformatf("client %0d: %0d first frames in sync seen, expected %0d", c, first_records[c], c < 3 ? 2 : 1));
+    end
+    check_status();
+    check_counters(10'b1111);
   endtask
 
   task automatic run_test(string name);
