@@ -1,5 +1,6 @@
   localparam logic [CLIENTS-1:0] ALL_CLIENTS = '1;
   localparam int CNT_TTI_UNSTABLE = 14;
+  localparam int IDLE_RECORD_LAG = 22;
 
   int pm_tick_level;
 
@@ -354,6 +355,73 @@
       wait_core(100);
     stop_traffic();
     check_all(10'b111111);
+    out_of_frame_record_lag();
+  endtask
+
+  // The word that holds the fifth missed FAS is the last of its client for a while. Clients 6 to 8 have the FAS whole
+  // in that word, client 9 has it across two words.
+  task automatic out_of_frame_record_lag();
+    int leads[4];
+    otu_source source;
+    longint sampled;
+    int client;
+    int lag;
+
+    leads = '{1, 5, 10, 13};
+    for (int i = 0; i < 4; i++) begin
+      client = 6 + i;
+      start_stream(client, leads[i], 50 * i);
+      source = sources[client];
+      for (int f = 2; f < 7; f++) begin
+        source.touch(f);
+        source.plans[f].corrupt_fas = 1;
+      end
+    end
+    write_enable(enable_mask | 10'b1111000000);
+
+    for (int i = 0; i < 4; i++) begin
+      client = 6 + i;
+      offer_alone(client, (leads[i] + 6 * FRAME_BYTES + 5) / 16, 60, sampled);
+      wait_core(int'(sampled + 100 - core_cycle));
+      lag = -1;
+      foreach (record_log[r])
+        if (record_log[r].client == client && record_log[r].record.out_of_frame && record_log[r].cycle >= sampled)
+          lag = int'(record_log[r].cycle - sampled);
+      if (lag < 0)
+        fail($sformatf("client %0d, FAS at byte %0d: no out-of-frame record after 100 cycles, expected within %0d",
+                       client, leads[i], IDLE_RECORD_LAG));
+      else if (lag > IDLE_RECORD_LAG)
+        fail($sformatf("client %0d, FAS at byte %0d: out-of-frame record after %0d cycles, expected within %0d",
+                       client, leads[i], lag, IDLE_RECORD_LAG));
+      else
+        $display("alignment: out-of-frame record of client %0d after %0d cycles", client, lag);
+
+      // the next words of the client
+      wait_script();
+      send_words(client, 32);
+      wait_script();
+    end
+    check_all(10'b1111111111);
+  endtask
+
+  // Words of a fresh stream up to the chosen one, which then comes alone after the queues have emptied. The cycle of
+  // the dmx edge that samples it is returned.
+  task automatic offer_alone(int client, int words_before, int idle_pairs, output longint sampled);
+    pair_t pair;
+
+    probe_cycle[client] = -1;
+    probe_second_word[client] = 0;
+    probe_context_load[client] = 0;
+    send_words(client, words_before);
+    send_idle(30);
+    pair.client0 = client;
+    pair.client1 = -1;
+    pair.probe = 1;
+    script.push_back(pair);
+    send_idle(idle_pairs);
+    while (probe_cycle[client] < 0)
+      wait_core(1);
+    sampled = probe_cycle[client];
   endtask
 
   // a trace change, an unstable multiframe, acceptance after three and a fourth that changes nothing
