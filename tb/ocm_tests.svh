@@ -481,6 +481,45 @@
     check_status();
     check_counters(10'b1000010000);
     check_tti(9);
+    tti_byte_without_next_word();
+  endtask
+
+  // The last word of frame 1 also holds the TTI byte of frame 2 (index 8). RECEIVED_TTI is read well before the
+  // client's next word.
+  task automatic tti_byte_without_next_word();
+    otu_source source;
+    logic [31:0] expected;
+    logic [31:0] data;
+    longint sampled;
+    int lead;
+
+    lead = 3;
+    start_stream(6, lead, 6);
+    source = sources[6];
+    source.touch(0);
+    source.plans[0].new_tti = 1;
+    for (int i = 0; i < TTI_BYTES; i++)
+      source.plans[0].tti[i] = byte'(8'h80 + i);
+    write_enable(enable_mask | 10'b1000000);
+
+    offer_alone(6, (lead + 2 * FRAME_BYTES - 1) / 16, 500, sampled);
+    expected = {monitors[6].received_tti[8], monitors[6].received_tti[9], monitors[6].received_tti[10],
+                monitors[6].received_tti[11]};
+    if (expected[31:24] != 8'h88)
+      fail($sformatf("model holds TTI byte 8 of client 6 as %h, expected 88", expected[31:24]));
+    wait_core(int'(sampled + 100 - core_cycle));
+    reg_read(ADDR_RECEIVED_TTI + 13'(64 * 6 + 4 * 2), data);
+    if (data !== expected)
+      fail($sformatf("RECEIVED_TTI word 2 of client 6 read %h 100 cycles after the word with TTI byte 8, expected %h",
+                     data, expected));
+
+    wait_script();
+    send_words(6, 64);
+    wait_script();
+    drain();
+    check_status();
+    check_counters(10'b1001010000);
+    check_tti(6);
   endtask
 
   // a core reset on its own while traffic runs, with a CLIENT_ENABLE write at a chosen distance from its start
