@@ -935,6 +935,70 @@
     wait_core(10000);
     stop_traffic();
     check_all(ALL_CLIENTS);
+    test_short_queue_wait();
+  endtask
+
+  // Two rounds of ten 16-word bursts take 320 cycles, and the rest covers the ingress and the drain pipeline.
+  localparam int SHORT_QUEUE_WAIT_LIMIT = 400;
+
+  // a frame end of one client meets another client that receives every word
+  task automatic test_short_queue_wait();
+    int busy[$];
+    int waiting[$];
+    int lead_pairs[$];
+    logic [CLIENTS-1:0] checked;
+    pair_t pair;
+    longint sampled;
+    longint lag;
+    int words;
+    int client;
+
+    busy = '{6, 6, 9, 3};
+    waiting = '{2, 2, 4, 8};
+    lead_pairs = '{1, 48, 20, 30};
+    checked = 0;
+    foreach (busy[t]) begin
+      client = waiting[t];
+      overflow_allowed[busy[t]] = 1;
+      checked[client] = 1;
+
+      // the waiting client ends up one word short of its frame end, with its queue drained
+      words = sources[client].words_to_frame_end();
+      send_words(client, words);
+      send_idle(40);
+
+      send_words(busy[t], 2 * lead_pairs[t]);
+      pair.client0 = busy[t];
+      pair.client1 = client;
+      pair.probe = 0;
+      script.push_back(pair);
+      send_words(busy[t], 600);
+      while (monitors[client].expected.size() == 0 && script.size() != 0)
+        wait_core(1);
+      if (monitors[client].expected.size() == 0) begin
+        fail($sformatf("client %0d: the model expects no record at its frame end", client));
+        continue;
+      end
+      sampled = monitors[client].expected[0].last_word_cycle;
+      wait_script();
+
+      lag = -1;
+      foreach (record_log[i])
+        if (lag < 0 && record_log[i].client == client && record_log[i].cycle >= sampled)
+          lag = record_log[i].cycle - sampled;
+      if (lag < 0)
+        fail($sformatf("client %0d: no record %0d cycles after its frame's last word, while client %0d received every word",
+                       client, core_cycle - sampled, busy[t]));
+      else if (lag > SHORT_QUEUE_WAIT_LIMIT)
+        fail($sformatf("client %0d: record %0d cycles after its frame's last word, expected at most %0d", client, lag,
+                       SHORT_QUEUE_WAIT_LIMIT));
+      else
+        $display("short queue wait: record of client %0d after %0d cycles, client %0d alone for %0d pairs before",
+                 client, lag, busy[t], lead_pairs[t]);
+      drain();
+    end
+    check_status();
+    check_counters(checked);
   endtask
 
   // snapshot reads that straddle copies
