@@ -89,15 +89,19 @@ try:
 except subprocess.TimeoutExpired:
     fail("simulation timed out")
 (build / "run.log").write_text(run.stdout + run.stderr)
-result = re.search(r"^FOUR_STATE samples (\d+) unknown (\d+)$", run.stdout, re.M)
+result = re.search(r"^FOUR_STATE samples (\d+) records (\d+) unknown (\d+)$", run.stdout, re.M)
 if run.returncode != 0 or not result:
     fail("simulation ended without its result line")
 for line in run.stdout.splitlines():
     if line.startswith("unknown samples"):
         print(line)
-samples, unknown = int(result.group(1)), int(result.group(2))
+samples, records, unknown = (int(value) for value in result.groups())
 if samples == 0:
     fail("no sample was taken")
+
+# evt_valid is gated by frame end, so it is judged only in a run in which records leave
+if unknown == 0 and records == 0:
+    fail(f"no record left in {samples} core cycles")
 verdict = "PASS" if unknown == 0 else "FAIL"
-print(f"four_state_unknown_samples {unknown} 0 {verdict} ({samples} core cycles)")
+print(f"four_state_unknown_samples {unknown} 0 {verdict} ({samples} core cycles, {records} records)")
 sys.exit(0 if verdict == "PASS" else 1)

@@ -4,7 +4,8 @@ module four_state_tb;
 
   localparam int RESET_CYCLES = 40;
   localparam int SWEEP_CYCLES = 300;
-  localparam int TRAFFIC_CYCLES = 2000;
+  localparam int TRAFFIC_CYCLES = 3400;
+  localparam int FRAME_BYTES = 16320;
 
   logic core_clk = 0;
   logic dmx_clk = 0;
@@ -79,7 +80,9 @@ module four_state_tb;
   // unknown samples of each control output
   bit checking = 0;
   int samples = 0;
+  int records = 0;
   int unknown_evt_valid = 0;
+  int unknown_evt_record = 0;
   int unknown_hreadyout = 0;
   int unknown_hresp = 0;
   int unknown_xc_out = 0;
@@ -89,6 +92,10 @@ module four_state_tb;
     if (checking) begin
       samples++;
       if ($isunknown(evt_valid)) unknown_evt_valid++;
+      if (evt_valid === 1'b1) begin
+        records++;
+        if ($isunknown(evt_record)) unknown_evt_record++;
+      end
       if ($isunknown(ahb_hreadyout)) unknown_hreadyout++;
       if ($isunknown(ahb_hresp)) unknown_hresp++;
       if ($isunknown(xc_out)) unknown_xc_out++;
@@ -111,14 +118,65 @@ module four_state_tb;
     while (ahb_hreadyout !== 1'b1) @(posedge fab_clk);
   endtask
 
-  // random words of every client on both lanes
+  // client 0 frames
+  // The stream starts 13 bytes before a frame, so every FAS lies across a word boundary. Only the MFAS byte is
+  // scrambled, with the key of the first byte after the FAS (all ones), so that the client also comes into multiframe.
+  int frame_position = FRAME_BYTES - 13;
+  logic [7:0] mfas = 0;
+
+  function automatic logic [127:0] frame_word();
+    logic [7:0] value;
+    logic [127:0] word;
+    for (int i = 0; i < 16; i++) begin
+      if (frame_position < 3) begin
+        value = 8'hF6;
+      end else if (frame_position < 6) begin
+        value = 8'h28;
+      end else if (frame_position == 6) begin
+        value = ~mfas;
+      end else begin
+        value = 8'($urandom);
+      end
+      word[127 - 8 * i -: 8] = value;
+      frame_position++;
+      if (frame_position == FRAME_BYTES) begin
+        frame_position = 0;
+        mfas++;
+      end
+    end
+    return word;
+  endfunction
+
+  // random words of every client on both lanes, then client 0 frames with a word of another client now and then
+  typedef enum {
+    RANDOM_WORDS,
+    FRAMES,
+    NO_WORDS
+  } stimulus_e;
+
+  stimulus_e stimulus = RANDOM_WORDS;
+  int pair_count = 0;
+
   always @(posedge dmx_clk) begin
-    if (checking) begin
+    if (checking && stimulus == RANDOM_WORDS) begin
       dmx_valid <= 2'($urandom);
       dmx_client <= {4'($urandom % 10), 4'($urandom % 10)};
       for (int word = 0; word < 8; word++) begin
         dmx_data[word * 32 +: 32] <= $urandom;
       end
+    end else if (stimulus == FRAMES) begin
+      pair_count++;
+      dmx_valid <= 2'b11;
+      dmx_data[127:0] <= frame_word();
+      if (pair_count % 8 == 0) begin
+        dmx_client <= {4'(1 + $urandom % 9), 4'd0};
+        dmx_data[255:128] <= {$urandom, $urandom, $urandom, $urandom};
+      end else begin
+        dmx_client <= 8'h00;
+        dmx_data[255:128] <= frame_word();
+      end
+    end else if (stimulus == NO_WORDS) begin
+      dmx_valid <= 2'b00;
     end
   end
 
@@ -142,16 +200,19 @@ module four_state_tb;
     repeat (SWEEP_CYCLES) @(posedge core_clk);
     ahb_transfer(1, 13'h008, 32'h3FF);
     ahb_transfer(0, 13'h000, 32'h0);
+    stimulus = FRAMES;
     repeat (TRAFFIC_CYCLES) @(posedge core_clk);
+    stimulus = NO_WORDS;
     ahb_transfer(0, 13'h00C, 32'h0);
     ahb_transfer(0, 13'h404, 32'h0);
     pm_tick = 1;
     repeat (400) @(posedge core_clk);
 
-    $display("unknown samples: evt_valid %0d, ahb_hreadyout %0d, ahb_hresp %0d, xc_out %0d, scan_out %0d",
-             unknown_evt_valid, unknown_hreadyout, unknown_hresp, unknown_xc_out, unknown_scan_out);
-    $display("FOUR_STATE samples %0d unknown %0d", samples,
-             unknown_evt_valid + unknown_hreadyout + unknown_hresp + unknown_xc_out + unknown_scan_out);
+    $display("unknown samples: evt_valid %0d, evt_record %0d, ahb_hreadyout %0d, ahb_hresp %0d, xc_out %0d, scan_out %0d",
+             unknown_evt_valid, unknown_evt_record, unknown_hreadyout, unknown_hresp, unknown_xc_out, unknown_scan_out);
+    $display("FOUR_STATE samples %0d records %0d unknown %0d", samples, records,
+             unknown_evt_valid + unknown_evt_record + unknown_hreadyout + unknown_hresp + unknown_xc_out +
+             unknown_scan_out);
     $finish;
   end
 
