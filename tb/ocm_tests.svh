@@ -759,6 +759,73 @@
     wait_core(6000);
     stop_traffic();
     check_all(10'b0000110111);
+    test_ahb_after_fab_reset();
+  endtask
+
+  // A snapshot read that the core holds through a copy is cut off by a fabric reset. The transfer after the reset
+  // must get its own answer, not the one of the read.
+  task automatic test_ahb_after_fab_reset();
+    logic [31:0] cut_data;
+    logic [31:0] data;
+    logic [CLIENTS-1:0] mask;
+    bit cut_error;
+    bit cut_done;
+    bit error;
+
+    for (int round = 0; round < 2; round++) begin
+      pm_tick = ~pm_tick;
+      snapshot_copies++;
+      wait_core(8);
+
+      cut_done = 0;
+      fork
+        begin
+          ahb_next(0, ADDR_SNAPSHOT, 3'd2, 0, cut_data, cut_error);
+          cut_done = 1;
+        end
+      join_none
+
+      // reset from the third fab_clk edge after the address phase until the domain is seen in reset
+      wait (ahb_busy);
+      @(posedge fab_clk);
+      repeat (3) @(posedge fab_clk);
+      @(negedge fab_clk);
+      fab_rst_n = 0;
+      while (!fab_in_reset)
+        @(posedge fab_clk);
+      @(negedge fab_clk);
+      fab_rst_n = 1;
+      while (fab_in_reset) begin
+        @(posedge fab_clk);
+        #0.01;
+      end
+      wait (cut_done);
+      $display("ahb: snapshot read cut off by fab reset answered %s", response(cut_error));
+      if (!cut_error)
+        fail($sformatf("snapshot read waiting for a copy when the fab reset began got OKAY with %h", cut_data));
+
+      // first transfer once the fabric domain runs
+      if (round == 0) begin
+        mask = enable_mask ^ 10'b1000000000;
+        ahb_next(1, ADDR_CLIENT_ENABLE, 3'd2, 32'(mask), data, error);
+        $display("ahb: CLIENT_ENABLE write of %h after fab reset answered %s", mask, response(error));
+        if (!error) begin
+          enable_mask = mask;
+          restart_done(10'b1000000000);
+        end
+        ahb_next(0, ADDR_CLIENT_ENABLE, 3'd2, 0, data, error);
+        if (error || data !== 32'(enable_mask))
+          fail($sformatf("CLIENT_ENABLE read after a write of %h: %s %h, expected OKAY %h", mask, response(error), data,
+                         32'(enable_mask)));
+      end else begin
+        ahb_next(0, ADDR_ID, 3'd2, 0, data, error);
+        $display("ahb: ID read after fab reset answered %s", response(error));
+        if (!error && data !== ID_VALUE)
+          fail($sformatf("ID read after fab reset got OKAY with %h, expected %h", data, ID_VALUE));
+      end
+      wait_core(COUNTER_SETTLE);
+    end
+    check_status();
   endtask
 
   function automatic int records_since(int client, longint cycle);
