@@ -1,4 +1,5 @@
   localparam logic [CLIENTS-1:0] ALL_CLIENTS = '1;
+  localparam int CNT_FRAMES = 0;
   localparam int CNT_TTI_UNSTABLE = 14;
   localparam int IDLE_RECORD_LAG = 22;
 
@@ -1143,6 +1144,47 @@
     check_status();
     snapshot_and_check(ALL_CLIENTS);
     check_counters(ALL_CLIENTS);
+    test_oof_record_pairs();
+  endtask
+
+  // Seven clients with frames at the same byte offset lose alignment together after three good frames. The word
+  // that ends each client's fourth bad frame also declares out-of-frame, so fourteen records meet a snapshot copy.
+  task automatic test_oof_record_pairs();
+    localparam logic [CLIENTS-1:0] PAIRED = 10'b0001111111;
+    int clients[$];
+    int unsigned frames_before[CLIENTS];
+    bit leaving;
+    otu_source source;
+
+    for (int c = 0; c < CLIENTS; c++)
+      if (PAIRED[c]) begin
+        start_stream(c, 5, 20 * c);
+        source = sources[c];
+        for (int f = 3; f < 8; f++) begin
+          source.touch(f);
+          source.plans[f].corrupt_fas = 1;
+        end
+        clients.push_back(c);
+      end
+    write_enable(0);
+    write_enable(PAIRED);
+    foreach (frames_before[c])
+      frames_before[c] = live[c][CNT_FRAMES];
+    set_traffic(clients, 1, 1);
+
+    // the copy starts as the first of the frame-end records ahead of an out-of-frame record leaves
+    do begin
+      @(posedge core_clk);
+      leaving = 0;
+      foreach (clients[i])
+        if (live[clients[i]][CNT_FRAMES] >= frames_before[clients[i]] + 6)
+          leaving = 1;
+    end while (!leaving);
+    pm_tick = ~pm_tick;
+    snapshot_copies++;
+    wait_core(400);
+    stop_traffic();
+    check_all(PAIRED);
   endtask
 
   // a second FAS that starts in the word after the missed one must be found
