@@ -94,7 +94,8 @@ package ocm_model_pkg;
       for (int x = 0; x < 256; x++)
         syndrome_step[j][x] = gf_mul(byte'(x), gf_exp[j]);
 
-    // frame-synchronous scrambler, set to ones at the MFAS byte
+    // Frame-synchronous scrambler 1 + x + x^3 + x^12 + x^16, set to ones at the MFAS byte. The term x^k taps
+    // lfsr[k - 1], the bit of k steps ago.
     for (int i = 0; i < 6; i++)
       scramble_key[i] = 0;
     lfsr = 16'hFFFF;
@@ -102,7 +103,7 @@ package ocm_model_pkg;
       key = 0;
       for (int bit_index = 0; bit_index < 8; bit_index++) begin
         key = byte'({key[6:0], lfsr[15]});
-        lfsr = {lfsr[14:0], lfsr[15] ^ lfsr[14] ^ lfsr[12] ^ lfsr[3]};
+        lfsr = {lfsr[14:0], lfsr[15] ^ lfsr[11] ^ lfsr[2] ^ lfsr[0]};
       end
       scramble_key[i] = key;
     end

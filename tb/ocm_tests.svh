@@ -194,6 +194,8 @@
     int clients[$];
     otu_source source;
 
+    test_descrambler_key();
+
     for (int c = 0; c < 4; c++)
       start_stream(c, 40 + 7 * c, 60 * c);
     start_stream(9, 61, 90);
@@ -274,6 +276,51 @@
       wait_core(100);
     stop_traffic();
     check_all(10'b1000001111);
+  endtask
+
+  // clean frames on one client, scrambled with a model key that is first checked against G.709
+  task automatic test_descrambler_key();
+    byte unsigned g709_key[8];
+    int clients[$];
+    longint start_cycle;
+    int records;
+    int errored;
+    record_t first;
+
+    g709_key = '{8'hFF, 8'hFF, 8'h4E, 8'h91, 8'h05, 8'hD2, 8'h13, 8'h1F};
+    foreach (g709_key[i])
+      if (scramble_key[6 + i] != g709_key[i])
+        fail($sformatf("model scramble key byte %0d from the MFAS byte is %h, expected %h", i, scramble_key[6 + i],
+                       g709_key[i]));
+
+    start_stream(6, 11, 40);
+    write_enable(10'b1000000);
+    clients.push_back(6);
+    start_cycle = core_cycle;
+    set_traffic(clients, 1, 1);
+    while (sources[6].frame_number < 8)
+      wait_core(100);
+    stop_traffic();
+    check_all(10'b1000000);
+
+    // the BIP-8 check is made from frame 3 on
+    records = 0;
+    errored = 0;
+    foreach (record_log[i])
+      if (record_log[i].client == 6 && record_log[i].cycle >= start_cycle) begin
+        records++;
+        if (record_log[i].record.fec_errored != 0 || record_log[i].record.bip_errors != 0 ||
+            record_log[i].record.bei_biae != 0 || record_log[i].record.bdi || record_log[i].record.iae) begin
+          if (errored == 0)
+            first = record_log[i].record;
+          errored++;
+        end
+      end
+    if (records < 5)
+      fail($sformatf("%0d records of clean frames on client 6, expected at least 5", records));
+    if (errored != 0)
+      fail($sformatf("%0d of %0d records of clean frames show errors, first %h (%s), expected fec 0 bip 0 bei 0 bdi 0 iae 0",
+                     errored, records, 32'(first), describe(32'(first))));
   endtask
 
   // FAS loss and recovery at each byte offset, presync failure and multiframe loss
