@@ -109,13 +109,13 @@ Descrambling
 ~~~~~~~~~~~~
 
 Every byte of the frame except the six FAS bytes is scrambled by the
-frame-synchronous scrambler of ITU-T G.709 with the polynomial
-x^16 + x^12 + x^3 + x + 1. The block descrambles with a 16-bit register s that
-is set to all ones at the first bit of row 1, column 7 (the MFAS byte). For
-each bit in stream order, the key bit is s[15], then s becomes
-{s[14:0], s[15] ^ s[14] ^ s[12] ^ s[3]}. The key bit is added modulo 2 to the
-stream bit. The first 16 key bits are therefore ones. Everything below refers
-to descrambled bytes.
+frame-synchronous scrambler of ITU-T G.709 (clause 11.2, Scrambling) with the
+polynomial x^16 + x^12 + x^3 + x + 1. The block descrambles with a 16-bit
+register s that is set to all ones at the first bit of row 1, column 7 (the
+MFAS byte). For each bit in stream order, the key bit is s[15], then s becomes
+{s[14:0], s[15] ^ s[11] ^ s[2] ^ s[0]}. The key bit is added modulo 2 to the
+stream bit. From the MFAS byte on, the key bytes are therefore
+FF FF 4E 91 05 D2 13 1F. Everything below refers to descrambled bytes.
 
 Multiframe alignment
 ~~~~~~~~~~~~~~~~~~~~

@@ -10,22 +10,24 @@ module ocm_descrambler
   output scramble_ctx_t ctx_next
 );
 
+  // scrambler step, 1 + x + x^3 + x^12 + x^16
+  function automatic logic [15:0] lfsr_next(input logic [15:0] state);
+    return {state[14:0], state[15] ^ state[11] ^ state[2] ^ state[0]};
+  endfunction
+
   // start-of-word state bits whose sum gives register bit bit_index
   // after the given number of steps
   function automatic logic [15:0] lfsr_taps(input int steps, input logic [3:0] bit_index);
-    logic [15:0] state [16];
-    logic [15:0] feedback;
+    logic [15:0] state;
+    logic [15:0] taps;
     for (int b = 0; b < 16; b++) begin
-      state[b] = 16'd1 << b;
-    end
-    for (int n = 0; n < steps; n++) begin
-      feedback = state[15] ^ state[14] ^ state[12] ^ state[3];
-      for (int b = 15; b > 0; b--) begin
-        state[b] = state[b-1];
+      state = 16'd1 << b;
+      for (int n = 0; n < steps; n++) begin
+        state = lfsr_next(state);
       end
-      state[0] = feedback;
+      taps[b] = state[bit_index];
     end
-    return state[bit_index];
+    return taps;
   endfunction
 
   // key and state of the frame start word, from the all-ones reset at the mfas byte
@@ -34,7 +36,7 @@ module ocm_descrambler
     state = '1;
     for (int n = 0; n < 80; n++) begin
       reset_key[79 - n] = state[15];
-      state = {state[14:0], state[15] ^ state[14] ^ state[12] ^ state[3]};
+      state = lfsr_next(state);
     end
   endfunction
 
@@ -42,7 +44,7 @@ module ocm_descrambler
     logic [15:0] state;
     state = '1;
     for (int n = 0; n < 80; n++) begin
-      state = {state[14:0], state[15] ^ state[14] ^ state[12] ^ state[3]};
+      state = lfsr_next(state);
     end
     return state;
   endfunction
