@@ -255,8 +255,19 @@ clearing sweep and AHB reads share the two ports without loss.
 
 The counter unit keeps 16 counters of 32 bits per client in two 256x32 SRAMs,
 live and snapshot. Records reach it through a FIFO, so the event path never
-waits. Ten records at most arrive in any 1,020 cycles, one per client, and each
-needs at most 32 memory cycles, so the FIFO never fills.
+waits. The drain takes one word per cycle and a frame is 1,020 words, so a
+client ends at most one frame in any 1,019 cycles. The word that ends it can
+also declare out-of-frame, so at most 20 records arrive in that time. A
+frame-end record sets at most 13 counters, because its out_of_frame bit is
+clear, BEI excludes BIAE and an accepted TTI excludes an unstable one. An
+out-of-frame record sets five. A record of n counters holds the live port for
+at most 2n + 3 cycles (its reads, its writes and the head load), so the 20
+records take at most 10 x 29 + 10 x 13 = 420 cycles. A snapshot copy takes 165
+cycles and AHB reads at most one in 16. A backlog therefore clears within
+(420 + 165) x 16/15 = 624 cycles and holds no other records. The FIFO has 20
+entries in flops, and a record's counters are written at most 630 cycles after
+it leaves at evt_record. Two copies back to back, after a pm_tick edge during a
+copy, give (420 + 330) x 16/15 = 800 cycles, which is still below 1,019.
 
 AHB bridge
 ~~~~~~~~~~

@@ -20,12 +20,8 @@ module ocm_counters
   output logic          sweep_done
 );
 
-  // fifo depth: at most 10 records arrive in any 1,020 cycles. A record needs at most 15
-  // reads and 15 writes on the live port (BEI and BIAE exclude each other) and three idle
-  // slots at its start, a snapshot copy takes 165 slots and AHB reads at most one slot in
-  // 16 cycles. The port is then busy for at most 10 * 33 + 165 + 64 = 559 of any 1,020
-  // cycles, so a backlog never lasts 1,020 cycles and never holds more than 10 records.
-  localparam int FIFO_DEPTH = 12;
+  // a backlog holds at most a frame-end and an out-of-frame record of every client
+  localparam int FIFO_DEPTH = 2 * CLIENTS;
   localparam int COPY_WORDS = CLIENTS * 16;
 
   typedef enum logic [1:0] {
@@ -57,8 +53,8 @@ module ocm_counters
   } counted_t;
 
   counted_t [FIFO_DEPTH-1:0] fifo;
-  logic [3:0]          fifo_head;
-  logic [3:0]          fifo_tail;
+  logic [4:0]          fifo_head;
+  logic [4:0]          fifo_tail;
   logic [4:0]          fifo_count;
   counted_t            entry;
   logic                fifo_pop;
@@ -143,10 +139,10 @@ module ocm_counters
       fifo_count <= '0;
     end else begin
       if (record_valid) begin
-        fifo_tail <= fifo_tail == 4'(FIFO_DEPTH - 1) ? '0 : fifo_tail + 1'b1;
+        fifo_tail <= fifo_tail == 5'(FIFO_DEPTH - 1) ? '0 : fifo_tail + 1'b1;
       end
       if (fifo_pop) begin
-        fifo_head <= fifo_head == 4'(FIFO_DEPTH - 1) ? '0 : fifo_head + 1'b1;
+        fifo_head <= fifo_head == 5'(FIFO_DEPTH - 1) ? '0 : fifo_head + 1'b1;
       end
       fifo_count <= fifo_count + 5'(record_valid) - 5'(fifo_pop);
     end
