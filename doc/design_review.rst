@@ -71,7 +71,9 @@ in design.json.
        release.
      - medium
      - The core side decides every response and refuses requests raised
-       across its reset. The fabric side never drops a raised request.
+       across its reset. The fabric side drops a raised request only in a
+       fabric reset, and the core side then ends the access it holds without
+       an answer and takes the next request on its own.
      - Bench run ``test=resets`` (AHB write across a core reset at several
        phases, fabric reset inside a transfer, an access in the first cycle
        after each reset).

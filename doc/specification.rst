@@ -281,7 +281,10 @@ the acknowledge to fall before it accepts the next request. While its domain is
 in reset or clearing its memories, the core side keeps answering with ERROR, so
 that an access never waits for the end of a core reset. A small response stage
 on the fabric side answers every transfer with ERROR while the fabric domain is
-in reset.
+in reset. A fabric reset lowers the request. An access that the core side has
+accepted then runs to its end without raising the acknowledge, and the next
+request is accepted only after that, so it never takes the answer of the access
+that the reset cut off.
 
 Memories
 --------

@@ -25,6 +25,7 @@ module ocm_ahb_core (
   logic req_seen;
   logic seen_low;
   logic busy;
+  logic abandoned;
   logic refuse;
   logic accept;
   logic answered;
@@ -47,7 +48,7 @@ module ocm_ahb_core (
 
   assign refuse = rst || !ready || !seen_low;
   assign accept = req_seen && !ack && !busy && !refuse;
-  assign answered = busy && access_done && !rst;
+  assign answered = busy && access_done && !abandoned && !rst;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -60,6 +61,16 @@ module ocm_ahb_core (
       end else if (access_done) begin
         busy <= 1'b0;
       end
+    end
+  end
+
+  // A fabric reset lowers the request of an access that is still running. That access
+  // completes without an answer, so that the next request is accepted on its own.
+  always_ff @(posedge clk) begin
+    if (rst || !busy) begin
+      abandoned <= 1'b0;
+    end else if (!req_seen) begin
+      abandoned <= 1'b1;
     end
   end
 
