@@ -252,11 +252,13 @@ module ocm_scheduler
   always_ff @(posedge clk) begin
     if (rst) begin
       cur_valid <= 1'b0;
+      cur_set <= 1'b0;
       next_valid <= 1'b0;
       last_pick <= CLIENT_BITS'(CLIENTS - 1);
     end else begin
       if (promote) begin
         cur_valid <= 1'b1;
+        cur_set <= next_set;
       end else if (cur_free) begin
         cur_valid <= 1'b0;
       end
@@ -272,7 +274,6 @@ module ocm_scheduler
   always_ff @(posedge clk) begin
     if (promote) begin
       cur_client <= next_client;
-      cur_set <= next_set;
       cur_left <= next_len;
       cur_load <= next_load && !(swap_go && !cur_wants);
     end else begin
