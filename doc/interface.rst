@@ -68,9 +68,11 @@ lost or reordered.
 The block drains one word per core_clk cycle, so two words on every dmx_clk
 cycle (128 Gb/s) are accepted without loss when the offered words are spread
 over the clients of the mode. A region overflows when its client receives
-words faster than the scheduler serves it for longer than the region absorbs,
-for example when every word goes to one client while the other clients still
-hold queued words, whose bursts then alternate with its own.
+words faster than the scheduler serves it for longer than the region absorbs.
+This can happen when nearly every word goes to one or two clients while other
+clients hold queued words. The scheduler still grants each of those other
+clients a burst within the wait bound of the Specification (Scheduler), and
+each such burst can cost the busy clients the idle cycles of a context swap.
 
 Frame processing
 ----------------

@@ -227,10 +227,41 @@ Scheduler
 The scheduler picks the next burst one burst ahead, so the swap of the idle set
 can start at once. Eligibility and burst length count only unclaimed words,
 which are the queued words less those already granted to bursts that have not
-been issued. A client with 16 or more unclaimed words is eligible, and eligible
-clients are served round robin. When none is eligible, the client with the
-most unclaimed words is drained in a shorter burst. A shorter burst stalls the
-next one until its set is ready. The same client continues without a swap.
+been issued. A client with 16 or more unclaimed words is eligible for a 16-word
+burst. A client with fewer unclaimed words becomes eligible for a burst of all
+of them once 15 bursts have been granted to other clients while it held
+unclaimed words. This count restarts when the client is granted a burst, when
+it has no unclaimed words and when it is restarted. Eligible clients are served
+round robin. When none is eligible, the client with the most unclaimed words is
+drained in a shorter burst. A shorter burst stalls the next one until its set
+is ready. The same client continues without a swap.
+
+The limit of 15 bounds the wait of a client whose words stay below 16 while
+other clients are eligible or hold more words. Once eligible, the client is
+granted before any other client is granted twice, so at most 24 bursts are
+granted to other clients while it holds unclaimed words. When its words are
+counted, two more bursts of other clients can already be granted (the current
+one and the next). No burst takes longer than 26 cycles (16 words and the ten
+idle cycles of a swap), with one working set or two. The oldest unclaimed word
+of a client is therefore issued within 27 bursts, or 702 cycles, of the first
+pick that counts it. That pick comes six cycles after the dmx_clk edge that
+samples the word, and the record of a frame whose last word it is leaves
+within 6 + 702 + 9 = 717 cycles of that edge.
+
+The bound is much shorter when few clients are busy. With two enabled clients,
+one of which receives every word, the busy client keeps its set and its
+16-word bursts follow each other without a swap. The other client is granted
+after at most 15 of them, behind the two already granted, and its record
+leaves within 6 + 17 x 16 + 10 + 16 + 9 = 313 cycles of the dmx_clk edge. The
+ten cycles are the swap of its own burst, which a second working set hides.
+
+When the full rate is spread evenly, every client gains words at the same
+pace, and the fallback reaches each of them long before 15 grants. The limit
+then adds no burst and the throughput stays at 128 Gb/s. When nearly every
+word goes to one or two clients while other clients hold queued words, each of
+those other clients is granted within the bound, and each such burst can idle
+the drain for a swap. The busy clients must absorb these idle cycles in their
+regions.
 
 Queues
 ~~~~~~

@@ -25,8 +25,12 @@ module ocm_scheduler
 );
 
   localparam int BURST_BITS = $clog2(BURST_WORDS + 1);
+  localparam int SKIP_LIMIT = 15;
 
   logic [CLIENTS-1:0][9:0] claimed;
+  logic [CLIENTS-1:0] full;
+  logic [CLIENTS-1:0] pending;
+  logic [CLIENTS-1:0][3:0] skipped;
   logic [CLIENTS-1:0] eligible;
   logic [CLIENTS-1:0][3:0] short_count;
   logic [CLIENTS-1:0] restart_delayed;
@@ -65,10 +69,14 @@ module ocm_scheduler
       logic [9:0] unclaimed;
       unclaimed = q_avail[c] - claimed[c];
       if (rst) begin
+        full[c] <= 1'b0;
+        pending[c] <= 1'b0;
         eligible[c] <= 1'b0;
         short_count[c] <= '0;
       end else begin
-        eligible[c] <= unclaimed >= 10'(BURST_WORDS);
+        full[c] <= unclaimed >= 10'(BURST_WORDS);
+        pending[c] <= unclaimed != '0;
+        eligible[c] <= unclaimed >= 10'(BURST_WORDS) || (unclaimed != '0 && skipped[c] == 4'(SKIP_LIMIT));
         short_count[c] <= unclaimed[3:0];
       end
     end
@@ -93,7 +101,7 @@ module ocm_scheduler
     end
   end
 
-  // round robin over full bursts
+  // round robin over eligible clients
   logic [CLIENTS-1:0] candidates;
   logic [CLIENTS-1:0] upper;
   logic [CLIENTS-1:0] ring;
@@ -143,7 +151,7 @@ module ocm_scheduler
     pick_client = '0;
     pick_len = '0;
     for (int c = 0; c < CLIENTS; c++) begin
-      length_if_picked[c] = candidates != '0 ? BURST_BITS'(BURST_WORDS) : BURST_BITS'(count[c]);
+      length_if_picked[c] = full[c] ? BURST_BITS'(BURST_WORDS) : BURST_BITS'(count[c]);
       if (pick_onehot[c]) begin
         pick_client = pick_client | CLIENT_BITS'(c);
         pick_len = pick_len | length_if_picked[c];
@@ -314,6 +322,19 @@ module ocm_scheduler
       end
       if (swap_go && target == s[0]) begin
         holder[s] <= target_client;
+      end
+    end
+  end
+
+  // grants that skip a client with unclaimed words
+  // a client skipped SKIP_LIMIT times turns eligible for a short burst, which
+  // bounds its wait behind clients that stay full or larger
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (rst || client_restart[c] || !pending[c] || (grant && pick_onehot[c])) begin
+        skipped[c] <= '0;
+      end else if (grant && skipped[c] != 4'(SKIP_LIMIT)) begin
+        skipped[c] <= skipped[c] + 1'b1;
       end
     end
   end
