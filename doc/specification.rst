@@ -232,21 +232,25 @@ burst. A client with fewer unclaimed words becomes eligible for a burst of all
 of them once 15 bursts have been granted to other clients while it held
 unclaimed words. This count restarts when the client is granted a burst, when
 it has no unclaimed words and when it is restarted. Eligible clients are served
-round robin. When none is eligible, the client with the most unclaimed words is
-drained in a shorter burst. A shorter burst stalls the next one until its set
-is ready. The same client continues without a swap.
+round robin. The pick that follows a burst granted by this limit takes only
+clients with 16 or more words, or the fallback, and leaves the round robin
+pointer where it is. When none is eligible, the client with the most unclaimed
+words is drained in a shorter burst. A shorter burst stalls the next one until
+its set is ready. The same client continues without a swap.
 
 The limit of 15 bounds the wait of a client whose words stay below 16 while
-other clients are eligible or hold more words. Once eligible, the client is
-granted before any other client is granted twice, so at most 24 bursts are
-granted to other clients while it holds unclaimed words. When its words are
-counted, two more bursts of other clients can already be granted (the current
-one and the next). No burst takes longer than 26 cycles (16 words and the ten
-idle cycles of a swap), with one working set or two. The oldest unclaimed word
-of a client is therefore issued within 27 bursts, or 702 cycles, of the first
-pick that counts it. That pick comes six cycles after the dmx_clk edge that
-samples the word, and the record of a frame whose last word it is leaves
-within 6 + 702 + 9 = 717 cycles of that edge.
+other clients are eligible or hold more words. Once the client has reached the
+limit, every pick that may take it moves the round robin pointer towards it,
+so it is granted after at most nine such picks of other clients. Each of them
+can be followed by one pick that excludes it, and at most 15 + 9 + 9 = 33
+bursts are granted to other clients while it holds unclaimed words. When its
+words are counted, two more bursts of other clients can already be granted
+(the current one and the next). No burst takes longer than 26 cycles (16 words
+and the ten idle cycles of a swap), with one working set or two. The oldest
+unclaimed word of a client is therefore issued within 36 bursts, or 936
+cycles, of the first pick that counts it. That pick comes six cycles after the
+dmx_clk edge that samples the word, and the record of a frame whose last word
+it is leaves within 6 + 936 + 9 = 951 cycles of that edge.
 
 The bound is much shorter when few clients are busy. With two enabled clients,
 one of which receives every word, the busy client keeps its set and its
@@ -260,8 +264,9 @@ pace, and the fallback reaches each of them long before 15 grants. The limit
 then adds no burst and the throughput stays at 128 Gb/s. When nearly every
 word goes to one or two clients while other clients hold queued words, each of
 those other clients is granted within the bound, and each such burst can idle
-the drain for a swap. The busy clients must absorb these idle cycles in their
-regions.
+the drain for a swap. A burst granted by the limit is always followed by one
+that is not, which spreads these swaps, but the busy clients must still absorb
+their idle cycles in their regions.
 
 Queues
 ~~~~~~

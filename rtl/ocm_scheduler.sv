@@ -31,6 +31,7 @@ module ocm_scheduler
   logic [CLIENTS-1:0] full;
   logic [CLIENTS-1:0] pending;
   logic [CLIENTS-1:0][3:0] skipped;
+  logic skip_granted;
   logic [CLIENTS-1:0] eligible;
   logic [CLIENTS-1:0][3:0] short_count;
   logic [CLIENTS-1:0] restart_delayed;
@@ -76,7 +77,7 @@ module ocm_scheduler
       end else begin
         full[c] <= unclaimed >= 10'(BURST_WORDS);
         pending[c] <= unclaimed != '0;
-        eligible[c] <= unclaimed >= 10'(BURST_WORDS) || (unclaimed != '0 && skipped[c] == 4'(SKIP_LIMIT));
+        eligible[c] <= unclaimed >= 10'(BURST_WORDS) || (unclaimed != '0 && skipped[c] == 4'(SKIP_LIMIT) && !skip_granted);
         short_count[c] <= unclaimed[3:0];
       end
     end
@@ -262,7 +263,6 @@ module ocm_scheduler
       cur_valid <= 1'b0;
       cur_set <= 1'b0;
       next_valid <= 1'b0;
-      last_pick <= CLIENT_BITS'(CLIENTS - 1);
     end else begin
       if (promote) begin
         cur_valid <= 1'b1;
@@ -272,7 +272,6 @@ module ocm_scheduler
       end
       if (grant) begin
         next_valid <= 1'b1;
-        last_pick <= pick_client;
       end else if (promote || !next_live) begin
         next_valid <= 1'b0;
       end
@@ -322,6 +321,22 @@ module ocm_scheduler
       end
       if (swap_go && target == s[0]) begin
         holder[s] <= target_client;
+      end
+    end
+  end
+
+  // round robin pointer
+  // the pick after a burst granted by the skip limit neither takes skipped
+  // clients nor moves the pointer. this spreads their swaps between other
+  // bursts and still lets the pointer close in on every skipped client
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skip_granted <= 1'b0;
+      last_pick <= CLIENT_BITS'(CLIENTS - 1);
+    end else if (grant) begin
+      skip_granted <= (pick_onehot & ~full) != '0 && candidates != '0;
+      if (!skip_granted) begin
+        last_pick <= pick_client;
       end
     end
   end
