@@ -258,9 +258,9 @@ Index  Counter                   Increment per record
 15     DEFECT_FRAMES             1 when any of fas_error, out_of_frame, out_of_multiframe, bdi or iae is set
 =====  ========================  ===========================================================================
 
-A counter reflects a record within 64 core_clk cycles of the record leaving at
-evt_record, unless a snapshot copy is running, which can delay it by 200
-cycles more.
+A counter reflects a record within 630 core_clk cycles of the record leaving at
+evt_record, or within 806 cycles when a pm_tick edge during a snapshot copy
+starts a second copy.
 
 Every edge of pm_tick, rising or falling, starts a snapshot copy, which copies
 all 160 live counters to the snapshot counters. SNAPSHOT_GENERATION steps by

@@ -303,7 +303,8 @@ cycles and AHB reads at most one in 16. A backlog therefore clears within
 (420 + 165) x 16/15 = 624 cycles and holds no other records. The FIFO has 20
 entries in flops, and a record's counters are written at most 630 cycles after
 it leaves at evt_record. Two copies back to back, after a pm_tick edge during a
-copy, give (420 + 330) x 16/15 = 800 cycles, which is still below 1,019.
+copy, give (420 + 330) x 16/15 = 800 cycles, which is still below 1,019, and a
+record's counters are then written at most 806 cycles after it leaves.
 
 AHB bridge
 ~~~~~~~~~~

@@ -20,7 +20,7 @@ module pitangor_ocm_tb;
   // Lags run from the dmx edge that samples a frame's last word to the core edge after which evt_valid is high with
   // its record. This bound covers queue waits under any traffic, so it catches a lost record rather than a late one.
   localparam int RECORD_LAG_LIMIT = 3000;
-  localparam int COUNTER_SETTLE = 64 + 200 + 40;
+  localparam int COUNTER_SETTLE = 806 + 40;
 
   typedef enum int {
     CORE_RUN,
