@@ -4,7 +4,10 @@ Design review
 The specification was reviewed before design work, from the requirements and
 the specification alone. Each case below was worked through the specification,
 which then took its fix. Cases S1 to S5 come from a second reading, and S6
-from the latency probes of the bench. Bench runs are named by their plusargs
+from the latency probes of the bench. Cases T1 to T5 come from a review of the
+later changes to the scheduler, the frame checks, the counter record FIFO and
+the AHB bridge, made from the requirements and the specification in the same
+way. Bench runs are named by their plusargs
 in design.json.
 
 .. list-table::
@@ -167,6 +170,58 @@ in design.json.
        22 cycles), and the queue assertion that no read takes a word in its
        cycle of admission.
 
+   * - T1
+     - The scheduler's wait bound was derived for a client's oldest unclaimed
+       word only. A client holding 31 words, the last of which ends a frame,
+       beside a client that receives every word, gets its record 318 cycles
+       after the word against the 313 stated. With one working set, a client
+       holding 47 words gets it after 1,013 cycles against 951.
+     - medium
+     - The bound is derived for the last word of a full region, 1,198 cycles
+       with two working sets and 1,938 with one, and the Interface document
+       gives the figure.
+     - The derivation in the specification (Scheduler), and bench run
+       ``test=line_rate`` (a client with a few words beside one that receives
+       every word, record within 400 cycles). No run reaches the worst case.
+   * - T2
+     - The out-of-frame record that shares its word with a frame record was
+       promised within 23 cycles. A record of another client due in the next
+       cycle takes that slot, so the out-of-frame record leaves after 24.
+     - low
+     - The Interface document states the rule (the first cycle in which no
+       other record leaves) and gives 23 cycles only when no other record is
+       due.
+     - Bench run ``test=alignment`` (out-of-frame records that share their
+       word with a frame record, within 22 cycles). No run has another
+       client's record due in the next cycle.
+   * - T3
+     - A write cut off by a fabric reset can be applied and answered ERROR,
+       while the AHB section said that a transfer answered ERROR has no
+       effect. A retried write of one to OVERFLOW_FLAGS then clears a newer
+       flag.
+     - medium
+     - None in the logic, because the request can fall after the write is
+       applied. The AHB section states the exception.
+     - The Interface document (AHB-Lite slave, Resets). Bench run
+       ``test=ahb`` covers the transfer after such a reset, not the write
+       itself.
+   * - T4
+     - The Interface document referred to the scheduler's wait bound without
+       its figure, which is visible at evt_record.
+     - low
+     - The Interface document (Event record) gives 1,198 cycles.
+     - As T1.
+   * - T5
+     - With the FAS check in the frame's last word, the last word of a
+       presync frame can move the client into sync, and the Interface
+       document did not say whether that frame ends in sync (one record and
+       one FRAMES count more or less).
+     - low
+     - A frame ends in sync when the client is in sync at its last word,
+       before any FAS check for the next frame, which is what the RTL does.
+     - Every bench run, which checks each record and counter against the
+       reference model.
+
 These points were checked and found to hold:
 
 - The two-set swap fits a 16-cycle burst, including a next client that a set
@@ -175,3 +230,11 @@ These points were checked and found to hold:
 - The OTU4 case.
 - The ingress crossing.
 - The pass-through.
+- The skip limit adds no burst in the full-rate workload of ten OTU2 clients,
+  so the throughput stays at 128 Gb/s.
+- The positions of the early FAS, MFAS and TTI checks, the order of one
+  client's records with a held out-of-frame record, and the restart of the
+  BIP-8 count at a frame found in hunt.
+- The counter record FIFO of 20 entries and the record-to-counter bounds of
+  630 and 806 cycles.
+- The abandoned access in the AHB core side after a fabric reset.

@@ -71,8 +71,8 @@ over the clients of the mode. A region overflows when its client receives
 words faster than the scheduler serves it for longer than the region absorbs.
 This can happen when nearly every word goes to one or two clients while other
 clients hold queued words. The scheduler still grants each of those other
-clients a burst within the wait bound of the Specification (Scheduler), and
-each such burst can cost the busy clients the idle cycles of a context swap.
+clients a burst in time for the record bound under Event record, and each such
+burst can cost the busy clients the idle cycles of a context swap.
 
 Frame processing
 ----------------
@@ -187,10 +187,12 @@ Event record
 ~~~~~~~~~~~~
 
 One record is sent for every frame that a client ends in sync, in the cycle
-given below, with evt_valid high for one core_clk cycle. A record is also sent
-when out-of-frame is declared, for the frame whose FAS was the fifth miss. The
-record's fields belong to the frame that ends, or for the out-of-frame record
-to the frame that was lost.
+given below, with evt_valid high for one core_clk cycle. A frame ends in sync
+when the client is in sync at its last word, before any FAS check that this
+word makes for the next frame. A record is also sent when out-of-frame is
+declared, for the frame whose FAS was the fifth miss. The record's fields
+belong to the frame that ends, or for the out-of-frame record to the frame that
+was lost.
 
 =======  ===================  =======================================================================
 Bits     Field                Meaning
@@ -222,14 +224,16 @@ the out-of-frame record the count starts at the dmx_clk edge that samples the
 word holding the last byte of the fifth missed FAS. The bound includes the load
 of the client's context from the context store, which an idle drain still needs
 when no working set holds the client. Under load the record is later by the
-time that word waits in its client's queue.
+time that word waits in its client's queue, which the scheduler bounds so that
+the record leaves within 1,198 cycles.
 
 When the word that holds the fifth missed FAS also ends a frame in sync, it
 gives two records. The out-of-frame record then follows the frame's record in
-the first cycle in which no other record leaves, so with an idle drain it
-leaves at most 23 cycles after that word. Records of one client leave in frame
-order. Apart from that out-of-frame record, records never wait for each other,
-and no record waits for the counter memory.
+the first cycle in which no other record leaves. With an idle drain and no
+record of another client due in the next cycle, it leaves at most 23 cycles
+after that word. Records of one client leave in frame order. Apart from that
+out-of-frame record, records never wait for each other, and no record waits for
+the counter memory.
 
 Counters
 --------
@@ -282,8 +286,9 @@ slave inserts wait states (ahb_hreadyout low) until the core domain has
 answered. An OKAY response ends with ahb_hreadyout high and ahb_hresp low, and
 for a read carries the data on ahb_hrdata in that cycle. An ERROR response
 takes two cycles, the first with ahb_hresp high and ahb_hreadyout low and the
-second with both high. A transfer that gets ERROR has no effect. ahb_hreadyout
-is high whenever no response is due.
+second with both high. A transfer that gets ERROR has no effect, except a write
+cut off by a fabric reset (see Resets). ahb_hreadyout is high whenever no
+response is due.
 
 A transfer gets ERROR when any of these holds:
 

@@ -170,8 +170,8 @@ syndromes and the BIP-8.
 When out-of-frame is declared in the last word of a frame in sync, that word
 gives two records. The frame's record leaves at S9, and the out-of-frame record
 follows in the first cycle in which no other record leaves. With an idle drain
-that is the next cycle, so in the longest case above the out-of-frame record
-leaves 23 cycles after T.
+and no record of another client due, that is the next cycle, so in the longest
+case above the out-of-frame record leaves 23 cycles after T.
 
 The BIP-8 count of whole frames restarts at every frame found in hunt, which
 can start in the word right after the last word of the old alignment.
@@ -240,24 +240,30 @@ its set is ready. The same client continues without a swap.
 
 The limit of 15 bounds the wait of a client whose words stay below 16 while
 other clients are eligible or hold more words. Once the client has reached the
-limit, every pick that may take it moves the round robin pointer towards it,
-so it is granted after at most nine such picks of other clients. Each of them
-can be followed by one pick that excludes it, and at most 15 + 9 + 9 = 33
-bursts are granted to other clients while it holds unclaimed words. When its
-words are counted, two more bursts of other clients can already be granted
-(the current one and the next). No burst takes longer than 26 cycles (16 words
-and the ten idle cycles of a swap), with one working set or two. The oldest
-unclaimed word of a client is therefore issued within 36 bursts, or 936
-cycles, of the first pick that counts it. That pick comes six cycles after the
-dmx_clk edge that samples the word, and the record of a frame whose last word
-it is leaves within 6 + 936 + 9 = 951 cycles of that edge.
+limit, every pick that may take it moves the round robin pointer towards it, so
+it is granted after at most nine such picks of other clients. Each of them can
+be followed by one pick that excludes it, so at most 15 + 9 + 9 = 33 bursts go
+to other clients before its own. A client with 16 or more unclaimed words waits
+in the same way for at most 9 + 9 = 18 bursts of other clients. When a word is
+counted, two bursts can already be granted (the current one and the next). The
+longest wait is that of the last word of a full region of 48 words, which can
+follow two full bursts of its own client and then need the limit, so 2 + 18 + 1
++ 18 + 1 + 33 = 73 bursts go ahead of its own. A burst takes at most 16 cycles
+with two working sets, whose swaps run beside the burst before, and at most 26
+cycles with one (16 words and the ten idle cycles of a swap). The first pick
+that counts a word comes six cycles after the dmx_clk edge that samples it, the
+word issues at most 15 cycles after its burst starts, and the record leaves
+nine cycles after that issue. The record of a frame therefore leaves within 6 +
+73 x 16 + 15 + 9 = 1,198 cycles of that edge with two working sets, and within
+6 + 73 x 26 + 10 + 15 + 9 = 1,938 cycles with one.
 
-The bound is much shorter when few clients are busy. With two enabled clients,
-one of which receives every word, the busy client keeps its set and its
-16-word bursts follow each other without a swap. The other client is granted
-after at most 15 of them, behind the two already granted, and its record
-leaves within 6 + 17 x 16 + 10 + 16 + 9 = 313 cycles of the dmx_clk edge. The
-ten cycles are the swap of its own burst, which a second working set hides.
+The wait is much shorter when few clients are busy. With two enabled clients,
+one of which receives every word, the busy client keeps its set and its 16-word
+bursts follow each other without a swap. A client whose only unclaimed word
+ends a frame is granted after at most 15 of them, behind the two already
+granted, and its record leaves within 6 + 17 x 16 + 10 + 16 + 9 = 313 cycles of
+the dmx_clk edge. The ten cycles are the swap of its own burst, which a second
+working set hides.
 
 When the full rate is spread evenly, every client gains words at the same
 pace, and the fallback reaches each of them long before 15 grants. The limit

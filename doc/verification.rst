@@ -20,24 +20,35 @@ test=workload       ten OTU2 clients at two words per dmx_clk cycle, throughput
                     and event latency figures
 test=otu4           one OTU4 client through three multiframes, TTI acceptance,
                     a read straddling the copy
-test=fec_sm         FEC errors per lane and row up to 64, BIP-8 errors on two
-                    clients, BEI/BIAE, BDI, IAE
+test=fec_sm         clean frames scrambled with the G.709 key (FF FF 4E 91 05 D2
+                    13 1F from the MFAS byte, typed in), FEC errors per lane and
+                    row up to 64, BIP-8 errors on two clients, BEI/BIAE, BDI, IAE
 test=alignment      FAS loss and recovery at all 16 byte offsets, presync miss,
-                    MFAS jumps
+                    MFAS jumps, an out-of-frame record whose word is the client's
+                    last for a while
 test=tti            trace changes, unstable multiframes, acceptance after three
                     in frames with BDI and IAE set, a second client up to its
-                    first unstable multiframe
+                    first unstable multiframe, a TTI byte whose word is the
+                    client's last for a while
 test=resets         each reset alone in traffic, accesses right after each
                     release, a long core reset with an AHB write waiting
-test=ahb            unmapped, read-only, wrong size and misaligned accesses
+test=ahb            unmapped, read-only, wrong size and misaligned accesses, a
+                    write and a read after a fabric reset that cut off a
+                    snapshot read held behind a copy
 test=overflow       overflow of one region while nine clients hold backlogs,
                     then 48 restarts of another client, each followed by exactly
                     the 48 words of its region
 test=swap           next client held by a set, short bursts, re-enable in a
                     set, OTU2 to OTU4 changes
-test=line_rate      ten OTU2 clients at 10.709 Gb/s each, mostly short bursts
-test=snapshot       reads straddling the snapshot copy, generation counts
-test=frame_search   a FAS right behind a missed one
+test=line_rate      ten OTU2 clients at 10.709 Gb/s each, mostly short bursts,
+                    then a client with a few words while another client gets
+                    every word (record within 400 cycles)
+test=snapshot       reads straddling the snapshot copy, generation counts, a
+                    frame-end and an out-of-frame record from each of seven
+                    clients during a copy
+test=frame_search   a FAS right behind a missed one, BIP-8 not checked on the
+                    first frame in sync after a FAS found at once after an
+                    out-of-frame or a presync miss
 ==================  ============================================================
 
 The throughput figure is taken from the words accepted without loss over a
