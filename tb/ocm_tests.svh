@@ -530,6 +530,39 @@
     check_counters(10'b1000010000);
     check_tti(9);
     tti_byte_without_next_word();
+    tti_second_multiframe_pair();
+  endtask
+
+  // clients 1 and 2 side by side through two complete multiframes. Client 1 sends a new trace in the second one and
+  // client 2 repeats its first, so only client 1 reports an unstable multiframe and neither accepts.
+  task automatic tti_second_multiframe_pair();
+    int clients[$];
+    otu_source source;
+
+    start_stream(1, 29, 63);
+    start_stream(2, 211, 63);
+    source = sources[1];
+    source.touch(65);
+    source.plans[65].new_tti = 1;
+    for (int i = 0; i < TTI_BYTES; i++)
+      source.plans[65].tti[i] = byte'(8'h30 + (i * 3) % 10);
+    write_enable(enable_mask | 10'b110);
+    clients = '{1, 2};
+    set_traffic(clients, 1, 1);
+    while (sources[1].frame_number < 131 || sources[2].frame_number < 131)
+      wait_core(100);
+    stop_traffic();
+    drain();
+    if (monitors[1].accepts != 0 || live[1][CNT_TTI_UNSTABLE] != 1)
+      fail($sformatf("client 1: expected no acceptance and one unstable multiframe, saw %0d and %0d",
+                     monitors[1].accepts, live[1][CNT_TTI_UNSTABLE]));
+    if (monitors[2].accepts != 0 || live[2][CNT_TTI_UNSTABLE] != 0)
+      fail($sformatf("client 2: expected no acceptance and no unstable multiframe, saw %0d and %0d",
+                     monitors[2].accepts, live[2][CNT_TTI_UNSTABLE]));
+    check_status();
+    check_counters(10'b110);
+    check_tti(1);
+    check_tti(2);
   endtask
 
   // The last word of frame 1 also holds the TTI byte of frame 2 (index 8). RECEIVED_TTI is read well before the
