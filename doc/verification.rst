@@ -29,7 +29,8 @@ test=alignment      FAS loss and recovery at all 16 byte offsets, presync miss,
 test=tti            trace changes, unstable multiframes, acceptance after three
                     in frames with BDI and IAE set, a second client up to its
                     first unstable multiframe, a TTI byte whose word is the
-                    client's last for a while
+                    client's last for a while, two more clients through two
+                    complete multiframes, one of them with a new trace
 test=resets         each reset alone in traffic, accesses right after each
                     release, a long core reset with an AHB write waiting
 test=ahb            unmapped, read-only, wrong size and misaligned accesses, a
@@ -80,12 +81,14 @@ it catches a lost record rather than a late one.
 Known misses
 ------------
 
-In runs r08 and r12 the sign-off function check (lock, design, bench, mutants
-and coverage) caught 28 of the 30 mutants drawn over all modules and 16 of the
+The sign-off function check (lock, design, bench, mutants and coverage) of
+commit 1fde0ea caught 27 of the 30 mutants drawn over all modules and 15 of the
 20 drawn in control logic, and the bench reached 99.4% of the RTL lines and
-98.8% of its branches. On the bench of commit 04b91ae its runs took 25.7 s of
-simulation. Six mutants survive. For each of them the change at the ports is
-either none or one that the Interface document allows, so no better test can
+98.9% of its branches, in 25.1 s of simulation. Two of the survivors (in the
+TTI unit) were caught by the two-client phase of test=tti that was added next.
+Six mutants survive. They are listed below with a seventh, in the syndrome
+update, that survived an earlier draw. For each of them the change at the ports
+is either none or one that the Interface document allows, so no better test can
 catch it.
 
 ==========================  ====================================================
@@ -124,13 +127,19 @@ inverted in next_wants      the current burst does not use, and the current set
                             changes only when that burst is promoted. The two
                             sets differ whenever the term is read, so the term
                             is true with or without the inversion.
+scheduler, bit 7 of the     The bit reaches only the pending flag of client 2,
+unclaimed count of client   which differs only when the client's unclaimed count
+2 stuck at 0                is exactly 128. In OTU2 mode its region holds 48
+                            words, in OTU4 mode its words are invalid and never
+                            queued, and a mode change restarts every client, so
+                            the count stays between 0 and 48.
 TTI unit, write_back stuck  The check flag of a received-memory read is set only
 at 1 in wb_hit of client 2  for TTI byte reads and moves down the read pipeline
                             with the operation, so write_back is always true
                             where the check flag is.
 ==========================  ====================================================
 
-The last three change nothing at any port, but the proof of the sign-off
+The last four change nothing at any port, but the proof of the sign-off
 command does not finish within its time limit. The check that catches a wrong
 fill count after a restart (test=overflow) depends on scheduler timing. Only
 about 3 of the 48 restarts of that run let the region fill beyond 44 words, so
