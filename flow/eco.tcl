@@ -56,12 +56,18 @@ if {$repair eq "full" && $mode eq "shift"} {
   }
 }
 
-# The shift round and the last rounds act only on a hold miss or a trim, since each new route moves hold
-# by a few picoseconds. The shift round's new route of 573 hold delay cells at the xc_in ports stopped
-# with three markers (r20), while the func round's route was clean. A round that acts on nothing hands on
+# The shift round and the last rounds act only on a hold miss, a trim or a pin over the slew or
+# capacitance limit, since each new route moves hold by a few picoseconds. The shift round's new route of
+# 573 hold delay cells at the xc_in ports stopped with three markers (r20), while the func round's route
+# was clean. The func round's new route left 15 pins over the slew limit, on a net of 38 loads at FF and
+# behind a hold buffer at SS, which no later round acted on (r25). A round that acts on nothing hands on
 # its input database as it was, because extract_parasitics drops the router's patches from the wires in
 # memory.
-if {($repair eq "hold" || $mode eq "shift") && [worst_slack -min] >= 0 && $trim_stages == 0} {
+set slew_misses [sta::max_slew_violation_count]
+set cap_misses [sta::max_capacitance_violation_count]
+puts "eco: $slew_misses pins over the slew limit, $cap_misses over the capacitance limit"
+if {($repair eq "hold" || $mode eq "shift") && [worst_slack -min] >= 0 && $trim_stages == 0 &&
+    $slew_misses == 0 && $cap_misses == 0} {
   puts "eco: no hold miss"
   file copy -force $build/$start.odb $build/$stage.odb
   file mtime $build/$stage.odb [clock seconds]
