@@ -2,12 +2,14 @@ Integration notes
 =================
 
 Pitangor-OCM is handed to the chip as a hardened flat block with 14 SRAM
-macros, on a die of 215.1 x 144.7 um. It has a functional mode (func)
+macros, on a die of 218.16 x 146.88 um. It has a functional mode (func)
 and a scan shift mode (shift). Signals are routed on M2 to M7, and M8 and M9
-carry only the supply. The block is signed off: run r24 ended SIGNOFF PASS,
-with timing, slew and capacitance met in both modes at every corner.
+carry only the supply. The block is not signed off. In run r25 timing is met
+in both modes at every corner, and slew at 15 data pins and at the clock pin
+of one lockup latch, one gate-level run and the die area are open (see the
+README).
 
-The figures and the pin order are from run r24 (commit e79134f).
+The figures and the pin order are from run r25 (commit 1fde0ea).
 Figures that rest on the SRAM views are estimates, because the kit gives those
 views at the typical corner only.
 
@@ -43,20 +45,20 @@ the clock pins of the 14 SRAMs and are therefore estimates. fab_clk has no
 insertion limit.
 
 =================================================  ====================  ========
-Clock tree figure, slow corner                     r24                   Limit
+Clock tree figure, slow corner                     r25                   Limit
 =================================================  ====================  ========
-core_clk insertion delay                           342.1 ps (estimate)   350 ps
-core_clk skew                                      63.0 ps (estimate)    80 ps
-dmx_clk insertion delay                            318.0 ps              350 ps
-dmx_clk skew                                       32.3 ps               80 ps
-xc_clk insertion delay                             206.5 ps              350 ps
-xc_clk skew                                        14.0 ps               80 ps
-fab_clk insertion delay                            112.4 ps              .
-fab_clk skew                                       1.8 ps                80 ps
-dmx_clk to core_clk skew at the crossing flops     26.1 ps               80 ps
-offset left between the core_clk and dmx_clk pins  53.9 ps               .
-scan_clk arrival at the registers in shift         374.3 to 449.8 ps     .
-scan_clk skew across the four roots in shift       75.5 ps               80 ps
+core_clk insertion delay                           344.5 ps (estimate)   350 ps
+core_clk skew                                      61.6 ps (estimate)    80 ps
+dmx_clk insertion delay                            322.0 ps              350 ps
+dmx_clk skew                                       23.5 ps               80 ps
+xc_clk insertion delay                             222.6 ps              350 ps
+xc_clk skew                                        21.2 ps               80 ps
+fab_clk insertion delay                            115.8 ps              .
+fab_clk skew                                       3.1 ps                80 ps
+dmx_clk to core_clk skew at the crossing flops     20.1 ps               80 ps
+offset left between the core_clk and dmx_clk pins  59.9 ps               .
+scan_clk arrival at the registers in shift         380.2 to 453.9 ps     .
+scan_clk skew across the four roots in shift       73.6 ps               80 ps
 =================================================  ====================  ========
 
 The targets script does not state which of the two trees is the later one at
@@ -105,10 +107,10 @@ clock of the block is stopped. In func, scan_mode and scan_en must be held
 low. After any time in shift every domain must be reset before functional
 use.
 
-The 16 scan chains run from scan_in[15:0] to scan_out[15:0] through 10,270
-flops (r24), and a chain that changes clock root passes a lockup latch.
+The 16 scan chains run from scan_in[15:0] to scan_out[15:0] through 10,638
+flops (r25), and a chain that changes clock root passes a lockup latch.
 scan_out is held low outside scan_mode. Shift hold is met at every corner in
-r24, by 7.3 ps at the fast corner.
+r25, by 4.3 ps at the fast corner.
 
 Ports and budgets
 -----------------
@@ -175,17 +177,17 @@ budget is shared between the two levels. The specification gives the block
 3% on each rail, and the chip grid must keep its own drop at the block's
 supply pins within the rest of the chip's budget. The drop figures rest on the
 SRAM power estimates of 3 mW for each 128x64, 6 mW for each 64x256 and 1 mW for
-each 256x32 macro, so they are estimates. The worst drop is in the rows of the
-channels between the north-west queue SRAMs.
+each 256x32 macro, so they are estimates. The worst drop is in the rows beside
+the west queue SRAMs, at the south-west for VDD and the north-west for VSS.
 
 ====================================================  ====================  ========
-Power figure                                          r24                   Limit
+Power figure                                          r25                   Limit
 ====================================================  ====================  ========
-static IR drop, VDD                                   2.38% (estimate)      3%
-static IR drop, VSS                                   2.15% (estimate)      3%
-share of the block's 3% used, VDD                     79% (estimate)        100%
-share of the block's 3% used, VSS                     72% (estimate)        100%
-power at the workload's activity, typical corner      145.7 mW (estimate)   .
+static IR drop, VDD                                   2.29% (estimate)      3%
+static IR drop, VSS                                   2.27% (estimate)      3%
+share of the block's 3% used, VDD                     76% (estimate)        100%
+share of the block's 3% used, VSS                     76% (estimate)        100%
+power at the workload's activity, typical corner      147.6 mW (estimate)   .
 ====================================================  ====================  ========
 
 .. include:: pin_order.rst

@@ -210,3 +210,11 @@ Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 0 (router, every route)
      - 9,954
+   * - r25_repairs
+     - sign-off, SIGNOFF FAIL on data slew, one clock slew and one gate-level run, die area open (14 OpenROAD threads, repaired RTL)
+     - 10.4 (sign-off, SS func)
+     - 0.0 (sign-off, SS func)
+     - 4.3 (sign-off, FF shift)
+     - 0
+     - 0 (router, every route)
+     - 10,358
