@@ -177,8 +177,8 @@ in design.json.
        after the word against the 313 stated. With one working set, a client
        holding 47 words gets it after 1,013 cycles against 951.
      - medium
-     - The bound is derived for the last word of a full region, 1,198 cycles
-       with two working sets and 1,938 with one, and the Interface document
+     - The bound is derived for the last word of a full region, 2,062 cycles
+       with two working sets and 3,342 with one, and the Interface document
        gives the figure.
      - The derivation in the specification (Scheduler), and bench run
        ``test=line_rate`` (a client with a few words beside one that receives
@@ -209,7 +209,7 @@ in design.json.
      - The Interface document referred to the scheduler's wait bound without
        its figure, which is visible at evt_record.
      - low
-     - The Interface document (Event record) gives 1,198 cycles.
+     - The Interface document (Event record) gives 2,062 cycles.
      - As T1.
    * - T5
      - With the FAS check in the frame's last word, the last word of a

@@ -232,8 +232,8 @@ burst. A client with fewer unclaimed words becomes eligible for a burst of all
 of them once 15 bursts have been granted to other clients while it held
 unclaimed words. This count restarts when the client is granted a burst, when
 it has no unclaimed words and when it is restarted. Eligible clients are served
-round robin. The pick that follows a burst granted by this limit takes only
-clients with 16 or more words, or the fallback, and leaves the round robin
+round robin. The three picks that follow a burst granted by this limit take
+only clients with 16 or more words, or the fallback, and leave the round robin
 pointer where it is. When none is eligible, the client with the most unclaimed
 words is drained in a shorter burst. A shorter burst stalls the next one until
 its set is ready. The same client continues without a swap.
@@ -242,20 +242,20 @@ The limit of 15 bounds the wait of a client whose words stay below 16 while
 other clients are eligible or hold more words. Once the client has reached the
 limit, every pick that may take it moves the round robin pointer towards it, so
 it is granted after at most nine such picks of other clients. Each of them can
-be followed by one pick that excludes it, so at most 15 + 9 + 9 = 33 bursts go
-to other clients before its own. A client with 16 or more unclaimed words waits
-in the same way for at most 9 + 9 = 18 bursts of other clients. When a word is
-counted, two bursts can already be granted (the current one and the next). The
-longest wait is that of the last word of a full region of 48 words, which can
-follow two full bursts of its own client and then need the limit, so 2 + 18 + 1
-+ 18 + 1 + 33 = 73 bursts go ahead of its own. A burst takes at most 16 cycles
-with two working sets, whose swaps run beside the burst before, and at most 26
-cycles with one (16 words and the ten idle cycles of a swap). The first pick
-that counts a word comes six cycles after the dmx_clk edge that samples it, the
-word issues at most 15 cycles after its burst starts, and the record leaves
-nine cycles after that issue. The record of a frame therefore leaves within 6 +
-73 x 16 + 15 + 9 = 1,198 cycles of that edge with two working sets, and within
-6 + 73 x 26 + 10 + 15 + 9 = 1,938 cycles with one.
+be followed by three picks that exclude it, so at most 15 + 9 + 27 = 51 bursts
+go to other clients before its own. A client with 16 or more unclaimed words
+waits in the same way for at most 9 + 27 = 36 bursts of other clients. When a
+word is counted, two bursts can already be granted (the current one and the
+next). The longest wait is that of the last word of a full region of 48 words,
+which can follow two full bursts of its own client and then need the limit, so
+2 + 36 + 1 + 36 + 1 + 51 = 127 bursts go ahead of its own. A burst takes at
+most 16 cycles with two working sets, whose swaps run beside the burst before,
+and at most 26 cycles with one (16 words and the ten idle cycles of a swap).
+The first pick that counts a word comes six cycles after the dmx_clk edge that
+samples it, the word issues at most 15 cycles after its burst starts, and the
+record leaves nine cycles after that issue. The record of a frame therefore
+leaves within 6 + 127 x 16 + 15 + 9 = 2,062 cycles of that edge with two
+working sets, and within 6 + 127 x 26 + 10 + 15 + 9 = 3,342 cycles with one.
 
 The wait is much shorter when few clients are busy. With two enabled clients,
 one of which receives every word, the busy client keeps its set and its 16-word
@@ -265,14 +265,14 @@ granted, and its record leaves within 6 + 17 x 16 + 10 + 16 + 9 = 313 cycles of
 the dmx_clk edge. The ten cycles are the swap of its own burst, which a second
 working set hides.
 
-When the full rate is spread evenly, every client gains words at the same
-pace, and the fallback reaches each of them long before 15 grants. The limit
-then adds no burst and the throughput stays at 128 Gb/s. When nearly every
-word goes to one or two clients while other clients hold queued words, each of
-those other clients is granted within the bound, and each such burst can idle
-the drain for a swap. A burst granted by the limit is always followed by one
-that is not, which spreads these swaps, but the busy clients must still absorb
-their idle cycles in their regions.
+When the full rate is spread evenly, every client gains words at the same pace,
+and the fallback reaches each of them long before 15 grants. The limit then
+adds no burst and the throughput stays at 128 Gb/s. When nearly every word goes
+to one or two clients while other clients hold queued words, each of those
+other clients is granted within the bound, and each such burst can idle the
+drain for a swap. A burst granted by the limit is always followed by three that
+are not, which spreads these swaps among full bursts, but the busy clients must
+still absorb their idle cycles in their regions.
 
 Queues
 ~~~~~~

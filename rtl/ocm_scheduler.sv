@@ -26,12 +26,13 @@ module ocm_scheduler
 
   localparam int BURST_BITS = $clog2(BURST_WORDS + 1);
   localparam int SKIP_LIMIT = 15;
+  localparam int SKIP_HOLDOFF = 3;
 
   logic [CLIENTS-1:0][9:0] claimed;
   logic [CLIENTS-1:0] full;
   logic [CLIENTS-1:0] pending;
   logic [CLIENTS-1:0][3:0] skipped;
-  logic skip_granted;
+  logic [1:0] skip_holdoff;
   logic [CLIENTS-1:0] eligible;
   logic [CLIENTS-1:0][3:0] short_count;
   logic [CLIENTS-1:0] restart_delayed;
@@ -77,7 +78,7 @@ module ocm_scheduler
       end else begin
         full[c] <= unclaimed >= 10'(BURST_WORDS);
         pending[c] <= unclaimed != '0;
-        eligible[c] <= unclaimed >= 10'(BURST_WORDS) || (unclaimed != '0 && skipped[c] == 4'(SKIP_LIMIT) && !skip_granted);
+        eligible[c] <= unclaimed >= 10'(BURST_WORDS) || (unclaimed != '0 && skipped[c] == 4'(SKIP_LIMIT) && skip_holdoff == '0);
         short_count[c] <= unclaimed[3:0];
       end
     end
@@ -326,16 +327,20 @@ module ocm_scheduler
   end
 
   // round robin pointer
-  // the pick after a burst granted by the skip limit neither takes skipped
-  // clients nor moves the pointer. this spreads their swaps between other
-  // bursts and still lets the pointer close in on every skipped client
+  // the three picks after a burst granted by the skip limit neither take
+  // skipped clients nor move the pointer. this spreads their swaps between
+  // full bursts and still lets the pointer close in on every skipped client
   always_ff @(posedge clk) begin
     if (rst) begin
-      skip_granted <= 1'b0;
+      skip_holdoff <= '0;
       last_pick <= CLIENT_BITS'(CLIENTS - 1);
     end else if (grant) begin
-      skip_granted <= (pick_onehot & ~full) != '0 && candidates != '0;
-      if (!skip_granted) begin
+      if ((pick_onehot & ~full) != '0 && candidates != '0) begin
+        skip_holdoff <= 2'(SKIP_HOLDOFF);
+      end else if (skip_holdoff != '0) begin
+        skip_holdoff <= skip_holdoff - 2'd1;
+      end
+      if (skip_holdoff == '0) begin
         last_pick <= pick_client;
       end
     end
