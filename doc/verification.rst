@@ -82,13 +82,13 @@ Known misses
 ------------
 
 The sign-off function check (lock, design, bench, mutants and coverage) of
-commit a3dc697 caught 28 of the 30 mutants drawn over all modules and 16 of the
+commit dc2437e caught 28 of the 30 mutants drawn over all modules and 16 of the
 20 drawn in control logic, and the bench reached 99.4% of the RTL lines and
-98.9% of its branches. Its runs took 34.8 s of simulation on a machine that was
-also running a detailed route. Six mutants survive. They are listed below with
-a seventh, in the syndrome update, that survived an earlier draw. For each of
-them the change at the ports is either none or one that the Interface document
-allows, so no better test can catch it.
+98.9% of its branches. Its runs took 27.2 s of simulation on a machine that was
+also running the sign-off command. Six mutants survive. They are listed below
+with a seventh, in the syndrome update, that survived an earlier draw. For each
+of them the change at the ports is either none or one that the Interface
+document allows, so no better test can catch it.
 
 ==========================  ====================================================
 Surviving mutant            Reason
