@@ -4,12 +4,13 @@ Integration notes
 Pitangor-OCM is handed to the chip as a hardened flat block with 14 SRAM
 macros, on a die of 218.16 x 146.88 um. It has a functional mode (func)
 and a scan shift mode (shift). Signals are routed on M2 to M7, and M8 and M9
-carry only the supply. The block is not signed off. In run r25 timing is met
-in both modes at every corner, and slew at 15 data pins and at the clock pin
-of one lockup latch, one gate-level run and the die area are open (see the
+carry only the supply. The block is not signed off. In run r26 timing, slew
+and capacitance are met in both modes at every corner, and the clock slew at
+one lockup latch, one gate-level run and the die area are open (see the
 README).
 
-The figures and the pin order are from run r25 (commit 1fde0ea).
+The figures and the pin order are from run r26 (commit 1fde0ea with the ECO
+rounds of commit 12d1be7).
 Figures that rest on the SRAM views are estimates, because the kit gives those
 views at the typical corner only.
 
@@ -45,20 +46,20 @@ the clock pins of the 14 SRAMs and are therefore estimates. fab_clk has no
 insertion limit.
 
 =================================================  ====================  ========
-Clock tree figure, slow corner                     r25                   Limit
+Clock tree figure, slow corner                     r26                   Limit
 =================================================  ====================  ========
-core_clk insertion delay                           344.5 ps (estimate)   350 ps
-core_clk skew                                      61.6 ps (estimate)    80 ps
-dmx_clk insertion delay                            322.0 ps              350 ps
-dmx_clk skew                                       23.5 ps               80 ps
-xc_clk insertion delay                             222.6 ps              350 ps
-xc_clk skew                                        21.2 ps               80 ps
+core_clk insertion delay                           344.7 ps (estimate)   350 ps
+core_clk skew                                      61.7 ps (estimate)    80 ps
+dmx_clk insertion delay                            322.7 ps              350 ps
+dmx_clk skew                                       23.8 ps               80 ps
+xc_clk insertion delay                             222.4 ps              350 ps
+xc_clk skew                                        20.3 ps               80 ps
 fab_clk insertion delay                            115.8 ps              .
 fab_clk skew                                       3.1 ps                80 ps
-dmx_clk to core_clk skew at the crossing flops     20.1 ps               80 ps
-offset left between the core_clk and dmx_clk pins  59.9 ps               .
-scan_clk arrival at the registers in shift         380.2 to 453.9 ps     .
-scan_clk skew across the four roots in shift       73.6 ps               80 ps
+dmx_clk to core_clk skew at the crossing flops     19.7 ps               80 ps
+offset left between the core_clk and dmx_clk pins  60.3 ps               .
+scan_clk arrival at the registers in shift         380.7 to 453.5 ps     .
+scan_clk skew across the four roots in shift       72.8 ps               80 ps
 =================================================  ====================  ========
 
 The targets script does not state which of the two trees is the later one at
@@ -108,9 +109,9 @@ low. After any time in shift every domain must be reset before functional
 use.
 
 The 16 scan chains run from scan_in[15:0] to scan_out[15:0] through 10,638
-flops (r25), and a chain that changes clock root passes a lockup latch.
+flops (r26), and a chain that changes clock root passes a lockup latch.
 scan_out is held low outside scan_mode. Shift hold is met at every corner in
-r25, by 4.3 ps at the fast corner.
+r26, by 6.4 ps at the fast corner.
 
 Ports and budgets
 -----------------
@@ -181,13 +182,13 @@ each 256x32 macro, so they are estimates. The worst drop is in the rows beside
 the west queue SRAMs, at the south-west for VDD and the north-west for VSS.
 
 ====================================================  ====================  ========
-Power figure                                          r25                   Limit
+Power figure                                          r26                   Limit
 ====================================================  ====================  ========
-static IR drop, VDD                                   2.29% (estimate)      3%
+static IR drop, VDD                                   2.30% (estimate)      3%
 static IR drop, VSS                                   2.27% (estimate)      3%
 share of the block's 3% used, VDD                     76% (estimate)        100%
 share of the block's 3% used, VSS                     76% (estimate)        100%
-power at the workload's activity, typical corner      147.6 mW (estimate)   .
+power at the workload's activity, typical corner      147.7 mW (estimate)   .
 ====================================================  ====================  ========
 
 .. include:: pin_order.rst

@@ -218,3 +218,11 @@ Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 0 (router, every route)
      - 10,358
+   * - r26_slew_rounds
+     - sign-off, SIGNOFF FAIL on one clock slew and one gate-level run, die area open (r25 continued from 5_4_eco with the slew rule of the ECO rounds, 14 OpenROAD threads)
+     - 10.3 (sign-off, SS func)
+     - 0.0 (sign-off, SS func)
+     - 6.4 (sign-off, FF func and shift)
+     - 0
+     - 0 (router, every route)
+     - 10,372

@@ -104,5 +104,5 @@ passed.
 Left
 ----
 
-The slew misses are carried to r26. The lockup latch's clock slew, the swap run's lost words and the
-die area are open, and each stands in signoff/pending with its figure.
+The slew misses were repaired in r26 (runs/r26_slew_rounds.rst). The lockup latch's clock slew, the
+swap run's lost words and the die area are open, and each stands in signoff/pending with its figure.
