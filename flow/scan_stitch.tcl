@@ -203,8 +203,10 @@ foreach chain $chains number [lsearch -all $chains *] {
   set position 0
   foreach inst $chain {
     set root [dict get $roots $inst]
-    lassign [$inst getLocation] x y
     if {$previous_root ne "" && $root ne $previous_root} {
+      # The latch sits beside the last flop of the old root, so that the tree builder clusters it with
+      # that root's registers instead of hanging it on a trunk net far away.
+      lassign [$previous_inst getLocation] x y
       set latch [new_cell $lockup_cell scan_lockup_$lockups $x $y]
       [$latch findITerm D] connect $previous
       [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]

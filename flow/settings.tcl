@@ -23,6 +23,7 @@ set core_utilization 0.52
 set utilization_tolerance 0.02
 set core_aspect 1.5
 set core_margin 2.16
+set die_area_limit 31550.0
 set column_share {0.25 0.50 0.25}
 set macro_halo 1.0
 set hold_buffers_per_input 5
