@@ -226,3 +226,11 @@ Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 0 (router, every route)
      - 10,372
+   * - r27_outline_and_latch
+     - sign-off, SIGNOFF FAIL on three pending rows with nothing under them, every check passed; own targets script failed shift skew (84.4 ps) (14 OpenROAD threads)
+     - 16.3 (sign-off, SS func)
+     - 0.0 (sign-off, SS func)
+     - 2.7 (sign-off, FF shift)
+     - 0
+     - 0 (router, every route)
+     - 10,373
