@@ -227,10 +227,18 @@ Figures that rest on the typical-only SRAM views are estimates.
      - 0 (router, every route)
      - 10,372
    * - r27_outline_and_latch
-     - sign-off, SIGNOFF FAIL on three pending rows with nothing under them, every check passed; own targets script failed shift skew (84.4 ps) (14 OpenROAD threads)
+     - sign-off, SIGNOFF FAIL on three pending rows with nothing under them, every check passed, and SIGNOFF PASS run again at 5e9d990 without them; own targets script failed shift skew (84.4 ps) (14 OpenROAD threads)
      - 16.3 (sign-off, SS func)
      - 0.0 (sign-off, SS func)
      - 2.7 (sign-off, FF shift)
      - 0
      - 0 (router, every route)
      - 10,373
+   * - r28_shift_feed
+     - 5_8_eco_hold_func, stopped: func setup -404.1 ps at xc_in[312] after the last shift round's hold cells (r27 continued from 4_cts with d75adf6, 14 OpenROAD threads)
+     - -404.1 (last func round's input, SS func)
+     - not read
+     - 6.4 (VT stage, FF func)
+     - 0
+     - 0 (router, every route)
+     - not read

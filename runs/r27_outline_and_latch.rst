@@ -99,5 +99,22 @@ IR drop VDD, VSS                       2.30%, 2.27%               2.32%, 2.27%
 
 The scan shift simulation passed through 16 chains of 10,639 flops, the four-state run saw no unknown
 control output in 4,226 cycles, and the other targets passed. core_clk insertion is 0.9 ps inside its
-limit, against 5.3 ps in r26. The latest core_clk sinks come from the same tree stage in r28, so that
-margin stays.
+limit, against 5.3 ps in r26.
+
+Left
+----
+
+r28 stopped with func setup broken at the xc_in ports (runs/r28_shift_feed.rst), and commit 5e9d990
+takes the feed change back. This run's database is the best routed one, and its shift skew stands in
+signoff/pending. The sign-off command was run again on this build at commit 5e9d990, whose flow,
+constraints and RTL are those of b3227e6, with the three rows removed:
+
+.. code-block:: text
+
+   PASS  clocks       19 of 19 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  goals        3 of 3 items passed
+   SIGNOFF PASS pitangor_ocm: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The design is still not signed off, because the targets script fails shift skew.
+
