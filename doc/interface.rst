@@ -225,7 +225,7 @@ word holding the last byte of the fifth missed FAS. The bound includes the load
 of the client's context from the context store, which an idle drain still needs
 when no working set holds the client. Under load the record is later by the
 time that word waits in its client's queue, which the scheduler bounds so that
-the record leaves within 2,062 cycles.
+the record leaves within 2,062 cycles (3,342 with one working set).
 
 When the word that holds the fifth missed FAS also ends a frame in sync, it
 gives two records. The out-of-frame record then follows the frame's record in
