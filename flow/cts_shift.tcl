@@ -12,24 +12,27 @@ estimate_parasitics -placement
 # scan_clk feed drive
 # repair_design builds the scan_clk feed across the die from BUFx3 cells. With them the xc_clk registers
 # clocked 85 ps after the core_clk registers in shift, which cost each xc_in bit two hold buffers, and the
-# 2,000 hold buffers at the xc_in pins kept the detailed router from converging there (r16, r17). The feed
-# buffers from the port to the xc_clk mux are sized up.
+# 2,000 hold buffers at the xc_in pins kept the detailed router from converging there (r16, r17). A BUFx2
+# left on the shared feed of the core_clk and dmx_clk muxes made those trees 43 ps later than in r26, and
+# routed shift skew rose to 84.4 ps (r27). The feed buffers from the port to every root mux are sized up.
 source flow/clock_chain.tcl
-set term [mux_term xc B1]
-while {$term ne "NULL"} {
-  set driver NULL
-  foreach load [[$term getNet] getITerms] {
-    if {[$load isOutputSignal]} {
-      set driver [$load getInst]
+foreach root {core dmx xc fab} {
+  set term [mux_term $root B1]
+  while {$term ne "NULL"} {
+    set driver NULL
+    foreach load [[$term getNet] getITerms] {
+      if {[$load isOutputSignal]} {
+        set driver [$load getInst]
+      }
     }
+    if {$driver eq "NULL"} {
+      break
+    }
+    if {[regexp {^BUFx[2-6]f?_} [[$driver getMaster] getName]]} {
+      $driver swapMaster [[ord::get_db] findMaster $scan_feed_buffer]
+    }
+    set term [$driver findITerm A]
   }
-  if {$driver eq "NULL"} {
-    break
-  }
-  if {[regexp {^BUFx[2-6]f?_} [[$driver getMaster] getName]]} {
-    $driver swapMaster [[ord::get_db] findMaster $scan_feed_buffer]
-  }
-  set term [$driver findITerm A]
 }
 estimate_parasitics -placement
 

@@ -63,11 +63,15 @@ if {$repair eq "full" && $mode eq "shift"} {
 # behind a hold buffer at SS, which no later round acted on (r25). A round that acts on nothing hands on
 # its input database as it was, because extract_parasitics drops the router's patches from the wires in
 # memory.
+# The last func round also repairs setup where it misses, because the hold cells of the shift rounds
+# after the threshold voltage swaps are placed blind to func timing. One of them, legalized 30 um from its
+# pin, put func setup at -404.1 ps at the xc_in ports (r28).
 set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
+set setup_miss [expr {$mode eq "func" && [worst_slack -max] < 0}]
 puts "eco: $slew_misses pins over the slew limit, $cap_misses over the capacitance limit"
 if {($repair eq "hold" || $mode eq "shift") && [worst_slack -min] >= 0 && $trim_stages == 0 &&
-    $slew_misses == 0 && $cap_misses == 0} {
+    $slew_misses == 0 && $cap_misses == 0 && !$setup_miss} {
   puts "eco: no hold miss"
   file copy -force $build/$start.odb $build/$stage.odb
   file mtime $build/$stage.odb [clock seconds]
@@ -99,6 +103,8 @@ set_case_analysis [expr {$mode eq "shift"}] $held
 
 if {$repair eq "full" && $mode eq "func"} {
   repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal
+} elseif {$setup_miss} {
+  repair_timing -setup -setup_margin $final_setup_margin_ps -skip_buffer_removal
 }
 
 if {$trim_stages > 0} {

@@ -25,13 +25,9 @@ foreach inst [$block getInsts] {
 set core_height [expr {sqrt(($cell_area + $macro_area) / $core_utilization / $core_aspect)}]
 
 # rows (0.27 um) and the macro placement grid (0.048 um) meet every 2.16 um, so macros can sit flush
-# The die must also stay within the die area of the specification. Where the 3:2 outline at 52% would
-# exceed it, the core is narrowed and starts a little fuller.
 set best 1.0
 foreach height [list [expr {floor($core_height / 2.16) * 2.16}] [expr {ceil($core_height / 2.16) * 2.16}]] {
   set width [expr {round($core_aspect * $height / 0.432) * 0.432}]
-  set widest [expr {floor(($die_area_limit / ($height + 2 * $core_margin) - 2 * $core_margin) / 0.432) * 0.432}]
-  set width [expr {min($width, $widest)}]
   set miss [expr {abs(($cell_area + $macro_area) / $width / $height - $core_utilization)}]
   if {$miss < $best} {
     lassign [list $miss $width $height] best core_width core_height

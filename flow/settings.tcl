@@ -23,7 +23,6 @@ set core_utilization 0.52
 set utilization_tolerance 0.02
 set core_aspect 1.5
 set core_margin 2.16
-set die_area_limit 31550.0
 set column_share {0.25 0.50 0.25}
 set macro_halo 1.0
 set hold_buffers_per_input 5
@@ -45,6 +44,7 @@ set setup_margin_ps 25
 set hold_margin_ps 10
 # The last hold rounds act only on a miss. Their new route took about 4 ps at the xc_in ports (r18).
 set final_hold_margin_ps 8
+set final_setup_margin_ps 10
 set hold_delay_cells {}
 foreach flavour {L R} {
   foreach size {1 2 3 4} {
