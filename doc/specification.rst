@@ -374,13 +374,10 @@ Floorplan
 
 The core is sized from the synthesized scan netlist so that cells and macros
 fill 52% of it, with a 3:2 aspect and a height that is a multiple of 2.16 um.
-The die, with a 2.16 um margin on each side, must not exceed 31,550 um2. Where
-the 3:2 outline would exceed that area, the core is narrowed to the widest that
-fits and starts fuller than 52%. The scan netlist of r27 has 9,065 um2 of
-cells against the 6,764 um2 of the SRAMs. The 3:2 outline at 52% would need a
-die of 218.2 x 146.9 um (32,043 um2), so the core is 210.4 x 142.6 um inside a
-die of 214.7 x 146.9 um (31,536 um2) and starts at 52.8%. The core is divided
-into columns 52.6, 105.2 and 52.6 um wide.
+The scan netlist of r29 has 9,065 um2 of cells against the 6,764 um2 of the
+SRAMs, which gives a core of 213.8 x 142.6 um inside a die of 218.2 x 146.9 um
+(32,043 um2, within the 32,050 um2 that the die may take). The core starts at
+51.9% and is divided into columns 53.5, 106.9 and 53.5 um wide.
 
 The eight queue SRAMs are placed in the west column, four flush with the north
 edge and four with the south edge, in mirrored pairs whose pin edges face a

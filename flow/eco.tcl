@@ -56,6 +56,23 @@ if {$repair eq "full" && $mode eq "shift"} {
   }
 }
 
+# The scan_clk feed of the xc_clk mux crosses the die as a signal net. Once routed it read from 3 to
+# 26 ps faster against the core_clk feed than on placement estimates (r26, r27), and shift skew reached
+# 84.4 ps with the xc_clk registers at its early end (r27). Where they lead the latest core_clk register
+# by more than the goal, the xc_clk feed is delayed at its mux. The goal leaves 8 ps of the skew limit to
+# the new routes of this round and the last two, and each stage costs the xc_in ports as much hold delay.
+set xc_trim_stages 0
+set shift_skew_goal_ps 72
+if {$repair eq "full" && $mode eq "shift"} {
+  set core_latest [tcl::mathfunc::max {*}[lmap pin [root_clock_pins core] {get_property $pin arrival_max_rise}]]
+  set xc_earliest [tcl::mathfunc::min {*}[lmap pin [root_clock_pins xc] {get_property $pin arrival_max_rise}]]
+  puts [format "scan feed: xc_clk registers from %.1f ps, core_clk registers to %.1f ps before the trim" \
+    $xc_earliest $core_latest]
+  if {$core_latest - $xc_earliest > $shift_skew_goal_ps} {
+    set xc_trim_stages [expr {int(ceil(($core_latest - $xc_earliest - $shift_skew_goal_ps) / $scan_trim_stage_ps))}]
+  }
+}
+
 # The shift round and the last rounds act only on a hold miss, a trim or a pin over the slew or
 # capacitance limit, since each new route moves hold by a few picoseconds. The shift round's new route of
 # 573 hold delay cells at the xc_in ports stopped with three markers (r20), while the func round's route
@@ -70,7 +87,7 @@ set slew_misses [sta::max_slew_violation_count]
 set cap_misses [sta::max_capacitance_violation_count]
 set setup_miss [expr {$mode eq "func" && [worst_slack -max] < 0}]
 puts "eco: $slew_misses pins over the slew limit, $cap_misses over the capacitance limit"
-if {($repair eq "hold" || $mode eq "shift") && [worst_slack -min] >= 0 && $trim_stages == 0 &&
+if {($repair eq "hold" || $mode eq "shift") && [worst_slack -min] >= 0 && $trim_stages + $xc_trim_stages == 0 &&
     $slew_misses == 0 && $cap_misses == 0 && !$setup_miss} {
   puts "eco: no hold miss"
   file copy -force $build/$start.odb $build/$stage.odb
@@ -110,6 +127,11 @@ if {$repair eq "full" && $mode eq "func"} {
 if {$trim_stages > 0} {
   insert_chain [mux_term fab B1] $trim_stages fab_scan_trim
   puts [format "scan feed: core %.1f ps, fab %.1f ps after the trim" [shift_latency core] [shift_latency fab]]
+}
+if {$xc_trim_stages > 0} {
+  insert_chain [mux_term xc B1] $xc_trim_stages xc_scan_trim
+  puts [format "scan feed: xc_clk registers from %.1f ps after %d trim stages" \
+    [tcl::mathfunc::min {*}[lmap pin [root_clock_pins xc] {get_property $pin arrival_max_rise}]] $xc_trim_stages]
 }
 
 repair_timing -hold -hold_margin $margin
