@@ -2,13 +2,11 @@ Integration notes
 =================
 
 Pitangor-OCM is handed to the chip as a hardened flat block with 14 SRAM
-macros, on a die of 214.70 x 146.88 um. It has a functional mode (func)
+macros, on a die of 218.16 x 146.88 um. It has a functional mode (func)
 and a scan shift mode (shift). Signals are routed on M2 to M7, and M8 and M9
-carry only the supply. The block is not signed off. In run r27 every check of
-the sign-off command passed, and shift skew across the four clock roots is
-open at 84.4 ps against 80 ps (see the README).
+carry only the supply. The block is signed off (see the README).
 
-The figures and the pin order are from run r27 (commit b3227e6).
+The figures and the pin order are from run r29 (commit c10bf8b).
 Figures that rest on the SRAM views are estimates, because the kit gives those
 views at the typical corner only.
 
@@ -44,20 +42,20 @@ the clock pins of the 14 SRAMs and are therefore estimates. fab_clk has no
 insertion limit.
 
 =================================================  ====================  ========
-Clock tree figure, slow corner                     r27                   Limit
+Clock tree figure, slow corner                     r29                   Limit
 =================================================  ====================  ========
-core_clk insertion delay                           349.1 ps (estimate)   350 ps
-core_clk skew                                      62.2 ps (estimate)    80 ps
-dmx_clk insertion delay                            314.2 ps              350 ps
-dmx_clk skew                                       5.6 ps                80 ps
-xc_clk insertion delay                             233.3 ps              350 ps
-xc_clk skew                                        16.8 ps               80 ps
-fab_clk insertion delay                            112.9 ps              .
-fab_clk skew                                       1.8 ps                80 ps
-dmx_clk to core_clk skew at the crossing flops     21.2 ps               80 ps
-offset left between the core_clk and dmx_clk pins  58.8 ps               .
-scan_clk arrival at the registers in shift         416.9 to 501.3 ps     .
-scan_clk skew across the four roots in shift       84.4 ps (open)        80 ps
+core_clk insertion delay                           335.7 ps (estimate)   350 ps
+core_clk skew                                      53.2 ps (estimate)    80 ps
+dmx_clk insertion delay                            315.4 ps              350 ps
+dmx_clk skew                                       6.8 ps                80 ps
+xc_clk insertion delay                             221.5 ps              350 ps
+xc_clk skew                                        13.9 ps               80 ps
+fab_clk insertion delay                            114.2 ps              .
+fab_clk skew                                       2.6 ps                80 ps
+dmx_clk to core_clk skew at the crossing flops     21.4 ps               80 ps
+offset left between the core_clk and dmx_clk pins  58.6 ps               .
+scan_clk arrival at the registers in shift         419.4 to 472.6 ps     .
+scan_clk skew across the four roots in shift       53.2 ps               80 ps
 =================================================  ====================  ========
 
 The targets script does not state which of the two trees is the later one at
@@ -107,9 +105,9 @@ low. After any time in shift every domain must be reset before functional
 use.
 
 The 16 scan chains run from scan_in[15:0] to scan_out[15:0] through 10,639
-flops (r27), and a chain that changes clock root passes a lockup latch.
+flops (r29), and a chain that changes clock root passes a lockup latch.
 scan_out is held low outside scan_mode. Shift hold is met at every corner in
-r27, by 2.7 ps at the fast corner.
+r29, by 5.5 ps at the fast corner.
 
 Ports and budgets
 -----------------
@@ -180,13 +178,13 @@ each 256x32 macro, so they are estimates. The worst drop is in the rows beside
 the west queue SRAMs, at the north-west for both rails.
 
 ====================================================  ====================  ========
-Power figure                                          r27                   Limit
+Power figure                                          r29                   Limit
 ====================================================  ====================  ========
-static IR drop, VDD                                   2.32% (estimate)      3%
+static IR drop, VDD                                   2.29% (estimate)      3%
 static IR drop, VSS                                   2.27% (estimate)      3%
 share of the block's 3% used, VDD                     77% (estimate)        100%
 share of the block's 3% used, VSS                     76% (estimate)        100%
-power at the workload's activity, typical corner      147.6 mW (estimate)   .
+power at the workload's activity, typical corner      147.7 mW (estimate)   .
 ====================================================  ====================  ========
 
 .. include:: pin_order.rst

@@ -48,14 +48,20 @@ tree's latency in both modes, because the ingress crossing needs the two trees
 balanced.
 
 In shift the four trees form one scan_clk domain, so the 80 ps skew limit holds
-across all of them. The scan_clk feed of the fab_clk mux is delayed ahead of
-the mux by the difference to the core tree, so that functional insertion delay
-is unchanged. The xc_clk mux is placed in the north-east corner, and its
-scan_clk feed from the south edge is the longest. The core_clk and dmx_clk
-feeds are therefore delayed by one clock delay buffer ahead of their muxes, so
-that the xc_clk registers clock at the mean scan_clk arrival, which the port
-budgets in shift refer to. The early end of the core tree takes up that stage,
-so the skew across the roots is unchanged. A scan chain that changes root
+across all of them. scan_clk enters at the south edge and reaches each root mux
+through a buffered feed, and every buffer on the feeds is sized up to BUFx12f.
+The scan_clk feed of the fab_clk mux is delayed ahead of the mux by the
+difference to the core tree, so that functional insertion delay is unchanged.
+The xc_clk mux is placed in the north-east corner, and its scan_clk feed from
+the south edge is the longest. The core_clk and dmx_clk feeds are therefore
+delayed by one clock delay buffer ahead of their muxes, so that the xc_clk
+registers clock near the mean scan_clk arrival, which the port budgets in shift
+refer to. These delays are set on placement estimates. The feeds are signal
+nets, and once routed on the upper layers they are faster than estimated, by
+different amounts. The shift ECO round therefore measures the routed trees and
+adds clock delay buffers of 20 to 25 ps each ahead of the fab_clk mux, to bring
+its registers back to the core tree's mean, and ahead of the xc_clk mux, until
+the earliest xc_clk register is within 72 ps of the latest core_clk register. A scan chain that changes root
 passes a lockup latch.
 
 Resets

@@ -242,3 +242,19 @@ Figures that rest on the typical-only SRAM views are estimates.
      - 0
      - 0 (router, every route)
      - not read
+   * - r29_outline_and_feed_trim
+     - sign-off, SIGNOFF PASS with 27 checks passed and every own check passed, shift skew 53.2 ps (14 OpenROAD threads)
+     - 8.3 (sign-off, SS func)
+     - 0.0 (sign-off, SS func)
+     - 5.5 (sign-off, FF shift)
+     - 0
+     - 0 (router, every route)
+     - 10,399
+   * - r30_leaf_window
+     - 4_2_shift, stopped at global routing: a 40 ps core_clk leaf window left shift skew at 54.8 ps on placement estimates, as in r29 (r29's placed database, 2 OpenROAD threads)
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
